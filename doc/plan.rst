@@ -1,0 +1,370 @@
+Lichen-EQ specification
+=======================
+
+Lichen-EQ equalizes one 72 MHz dual-polarization carrier in the frequency domain and demaps
+it to soft bits. Samples of both polarizations arrive from the channelizer, are transformed
+in 64-point windows at 50% overlap (overlap-save), multiplied per bin by a 2x2 complex
+matrix, transformed back, and the kept symbols are phase-tracked and demapped to 5-bit LLRs.
+A matrix engine refreshes the 2x2 matrices from pilot blocks once per pilot period.
+
+The block is one flat level, ``lichen_eq``, in ASAP7 at 1.1 GHz at the slow corner
+(0.63 V, 100 C), with nine SRAM macros. Ports and registers as seen from outside are in the
+interface notes (*Lichen-EQ interface*); this document is the specification that the RTL,
+the Python model and the testbench follow.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Rates and the transform frame
+-----------------------------
+
+We run the core at 1.1 GHz. Samples arrive as one X/Y pair every 8 cycles on average
+(137.5 MS/s, two samples per symbol at 68.75 MBd). Windows advance by 32 pairs, so one
+window completes every 256 cycles. This is the transform frame. The single FFT pipeline
+takes one point per cycle and has no idle slot:
+
+======  ==============  =============================  ===========================  ==============================
+slot    frame cycles    pass                           read from                    output goes to
+======  ==============  =============================  ===========================  ==============================
+A       0-63            forward X, window n            input ring                   bin RAM X field, pilot RAM
+B       64-127          inverse X', window n-1         bin RAM, X' field            output RAM, X field
+C       128-191         forward Y, window n            input ring                   butterfly (with X), pilot RAM
+D       192-255         inverse Y', window n-1         bin RAM, Y' field            output RAM, Y field
+======  ==============  =============================  ===========================  ==============================
+
+Frame time
+~~~~~~~~~~
+
+Every unit that follows the frame schedule (transform, butterfly, output RAM, phase and
+demap, and the frame parts of control) advances only in cycles in which the sequencer's
+advance signal ``adv`` is high. We call those cycles frame time. Frame n+1 starts right
+after frame n when its window is complete in the input ring. Otherwise the sequencer holds
+between frames with ``adv`` low, and the whole frame-timed datapath, including the tail of
+work still in its pipelines, stands still. In frame time the schedule is therefore exactly
+periodic, and all latencies below are counted in frame-time cycles. The frame-timed units
+run on gated clocks whose enable is ``adv`` (forced on during reset). An SRAM read is issued
+only in a frame-time cycle, and its read data holds until the next read, so a hold between
+the read and the capture of its data loses nothing.
+
+The matrix engine, the input-ring writer and the register ring run in wall time.
+
+Schedule constants
+~~~~~~~~~~~~~~~~~~
+
+========================  =======  =============================================================
+constant                  value    meaning
+========================  =======  =============================================================
+``FftLatency``            84       frame-time cycles from a sample on the FFT input to the first
+                                   output of its 64-point block
+``DemapOffset``           336      from the start of frame n+1 to the first output-RAM read of
+                                   window n by phase and demap
+``ActivateWindow``        12       window index in the period at which a new coefficient bank
+                                   takes effect
+``AlignOffset``           16       pairs from the rising pilot marker to the first pair of window 0
+``StatusInterval``        256      core cycles between status snapshots to the ring
+========================  =======  =============================================================
+
+An FFT input block entered at frame cycles s0 to s0+63 leaves at s0+84+r, r = 0 to 63, in
+bit-reversed order: output r carries bin (or time position) ``bitrev6(r)``.
+
+Windows, symbols and framing
+----------------------------
+
+Alignment
+~~~~~~~~~
+
+After a core reset the input-ring writer discards pairs until it has seen ``smp_pilot`` low
+and then high. The pair that carries the rising marker is pair 0 of the aligned stream.
+Window n consists of pairs 16+32n to 16+32n+63. Window indices count from 0 at alignment;
+the index within the pilot period is n mod 16.
+
+Pilot period
+~~~~~~~~~~~~
+
+The pilot period is 512 pairs (4,096 cycles, 16 windows). A pilot block of 160 pairs
+starts every period: a 16-pair cyclic prefix, window a (64 pairs), window b (64 pairs) and
+a 16-pair cyclic suffix. With alignment as above, window a is window index 0 of the period
+and window b is index 2. The marker ``smp_pilot`` is high on every pair of the block.
+
+Pilots pass through the transmitter's pulse shaping, as data does. Before that shaping,
+pilot window a carries, in every bin k, the QPSK values
+``512 * (sx_i[k] + j sx_q[k])`` on X and ``512 * (sy_i[k] + j sy_q[k])`` on Y, in units of the
+forward transform's output. Window b carries the same X values and the negated Y values.
+The signs come from the 9-bit LFSR x^9 + x^5 + 1 seeded with all ones: bit t of its output
+sequence (the register's bit 0 before step t) gives, for bin k, X I sign at t = 4k, X Q at
+4k+1, Y I at 4k+2 and Y Q at 4k+3, a one meaning negative. The prefix repeats the last 16
+pairs of window a and the suffix the first 16 pairs of window b. Window a and b meet
+without a guard, so a channel that spreads over the boundary leaves a small error in the
+Y column; the smoothing across periods averages it.
+
+Kept symbols
+~~~~~~~~~~~~
+
+Of each inverse output (64 positions per polarization) positions 16 to 47 are kept, and
+the 16 even positions (16, 18, ... 46) are the symbols. Symbol j of window n (j = 0 to 15)
+stands for pair 16+32n+16+2j. A symbol is sent only if its pair's pilot marker is low, so
+pilot blocks and their neighbouring symbols send no LLRs. The equalizer from the pilots is
+centred on tap 0 and has taps at negative delay. Keeping the middle half instead of the
+newest half keeps the wrapped energy below about -29 dB.
+
+First frames
+~~~~~~~~~~~~
+
+Frame 0 starts once window 0 is complete, that is once pair 79 of the aligned stream has
+been written. Its slots B and D invert window -1, from unwritten bin RAM, and the demap
+sends no LLRs for window -1.
+
+Input ring
+----------
+
+Two fakeregfile_64x64 macros hold 128 pairs; pair p of the aligned stream lives at ring
+word p mod 128 (bit 6 selects the macro). A word is X I, X Q, Y I, Y Q (10 bits each,
+bits 0 to 39) and the pilot marker (bit 40).
+
+Slot A of frame n reads pairs 16+32n to 16+32n+63 in order for X, and slot C reads them
+again for Y. The oldest pair still needed is the first pair of the window of the frame in
+progress until its slot C ends, and of the next frame after that. A write that would land
+on that word or beyond (128 pairs ahead of it) is dropped and sets the sticky overrun bit.
+A dropped pair still counts in the pair numbering, so the pilot period stays aligned; the
+ring word keeps its old contents.
+
+The sequencer starts frame n+1 in the cycle after frame n's last cycle if pair 16+32(n+1)+63
+has been written; otherwise it holds, and sets the sticky underrun bit (frame 0 excepted).
+With samples exactly at rate, frames never hold. A late pair holds the sequencer by its
+lateness, and the schedule then stays later by that amount, which the ring's slack
+absorbs. The slack is 128 - 79 = 49 pairs at the reread of slot C, which we split as 24
+pairs of early arrival and 25 of late arrival (about 190 and 200 cycles).
+
+Transform
+---------
+
+A pipelined single-path delay-feedback FFT of 64 points, forward and inverse (conjugate
+twiddles), 14-bit data, with the first stage's 32-word delay in a fakeregfile_32x46 (28
+data bits and the pass tag). Scaling:
+
+* forward input: the 10-bit sample shifted left by 3 into 14 bits;
+* forward output: the DFT divided by 8;
+* inverse output: the unnormalized inverse DFT divided by 8.
+
+A forward and inverse pass with identity coefficients therefore returns the input
+shifted left by 3. Every narrowing inside rounds half up and then saturates; the exact
+order of the stage operations is in the section *Transform arithmetic*.
+
+The transform also owns the output RAM (fakeregfile_64x64). The inverse outputs at even
+positions 16 to 46 are written there, X from slot B and Y from slot D with write masks,
+at word ``{n[1:0], j}`` for symbol j of window n: bits 0 to 27 hold X (I low), bits 28 to
+55 hold Y.
+
+Butterfly and bin RAM
+---------------------
+
+In slot C the Y bins of window n leave the FFT, one per cycle, and the butterfly forms for
+each bin
+
+    X' = W11 X + W12 Y,   Y' = W21 X + W22 Y
+
+with 14-bit X and Y and Q2.13 coefficients (16 bits, 13 fraction bits). Each output is the
+sum of the two full complex products, shifted right by 13 with rounding half up and
+saturated to 14 bits. X'|Y' goes back into the bin RAM word that held X.
+
+The bin RAM (fakeregfile_64x64) holds one window: X in bits 0 to 27 after slot A, X'
+in bits 0 to 27 and Y' in bits 28 to 55 after the butterfly. The address map alternates
+between windows so that one 64-word RAM serves: window n+1 writes its r-th forward output
+into the word that window n's inverse passes read at step r. The margins are derived in
+*Butterfly schedule*.
+
+Coefficient banks A and B (fakeram7_64x256) hold per bin W11, W12, W21, W22, each as I
+then Q, 16 bits each, in bits 0 to 127 (W11 I in bits 0 to 15, W11 Q 16 to 31, W12 I 32
+to 47, and so on to W22 Q in 112 to 127); bits 128 to 255 are written as zero.
+
+Bank switching
+~~~~~~~~~~~~~~
+
+The butterfly reads window n's coefficients for bins whose Y leaves the FFT after the next
+frame has started, so nothing may switch at a frame start. Instead the bank select and
+the identity flag are latched when slot C of a window enters the FFT and are used for all
+64 bins of that window.
+
+An update computed from the pilot pair of windows 16k and 16k+2 takes effect from window
+16k+12: at the start of that window's slot C the completed bank becomes active and the
+identity flag clears. The engine writes only the bank that is not active. If the update
+were not complete by then, the switch would wait for the next window with index 12 in the
+period; the engine's budget rules this out and an assertion checks it. Until the first
+update after a core reset the butterfly applies the identity matrix.
+
+Matrix engine
+-------------
+
+The engine updates each bin's 2x2 channel estimate H from a pilot pair and inverts it with
+noise loading into the next coefficient bank. It contains an NREG-entry register file of
+36-bit words (four read and two write ports, with write-to-read bypass in one cycle), a
+complex multiplier, a complex adder, a reciprocal unit and a fixed sequencer. Engine words
+are 18 bits (36 per complex value). NREG is a parameter between 12 and 24.
+
+Pilot pair acceptance
+~~~~~~~~~~~~~~~~~~~~~
+
+The pilot RAM (fakeregfile_128x64) holds one pair: words 0 to 63 window a and 64 to 127
+window b, X in bits 0 to 27 and Y in 28 to 55, written by bin index from the forward
+passes. A pair is accepted or refused as a unit when slot A of its window a starts: it is
+accepted if that window's first pair carries the pilot marker and pass 1 of an earlier
+update is not still reading the pilot RAM. A window a without the marker counts a missed
+pair; a refusal for a busy pilot RAM counts a dropped pair. After window b's Y bins are
+written, control starts the engine.
+
+Update in two passes
+~~~~~~~~~~~~~~~~~~~~
+
+Pass 1 reads the 128 pilot words. For each bin it removes the pilot values (sums and
+differences of the pair's bins, multiplied by the conjugate QPSK signs) to form the new
+H, rotates each column by minus its polarization's predicted loop phase (see *Phase
+reference of a new estimate*), and writes ``H + (H_new - H) / 2^smooth`` into the
+estimate RAM (fakeram7_64x256). The first update after a core reset writes H_new
+unsmoothed. Pass 2 reads each bin's H and writes
+
+    W = 2^9 (H^H H + s2 I)^-1 H^H
+
+in Q2.13 into the next bank. Bins 16 and 48, the two band-edge bins that both fold onto
+one symbol-rate bin, are written at half value. The noise load s2 and the smoothing shift
+are copied from the configuration when pass 1 starts.
+
+The update budget, from the first pilot-RAM read to the last coefficient write, is 2,048
+cycles at NREG of 16 or more and 4,096 at 12 to 15. The engine reports each update's
+length in the status word.
+
+Phase reference of a new estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+H_new contains the carrier phase at the pilot pair, while the phase loop carries its own
+running phase. To keep a bank switch from stepping the phase under the loop, the engine
+rotates column X of H_new by minus the X loop's predicted phase and column Y by minus the
+Y loop's. The demap captures, for each polarization, the phase it applies to symbol slot
+15 of window a plus 9 times its frequency term (the pilot pair's centre is 9 symbols
+later), and hands both angles to the engine. Pass 1 starts when the engine has both the
+start from control and the captured phases of that period.
+
+Phase and demap
+---------------
+
+Phase and demap read one output-RAM word every 16 frame-time cycles: symbol j of window n
+at frame-time ``256(n+1) + 336 + 16j``. A vectoring CORDIC gives each symbol's magnitude
+and angle outside the loop. For each polarization the loop subtracts its running phase,
+decides ring and sector, and updates a proportional-integral filter, so the phase applied
+to symbol j+1 includes the decision on symbol j. Symbols whose pair carried the pilot
+marker make no decision, and the loop's phase advances by its frequency term alone.
+Angles are 16-bit fractions of a turn and wrap; rounding then saturation apply to
+magnitudes, the loop's frequency term and the LLRs.
+
+The demap parameters (modulation, ring radii, loop gains, LLR scale) are latched from the
+core configuration when the demap starts a window, at frame-time ``256(n+1) + 336`` for
+window n, and hold for its 16 symbols. The LLRs are max-log values by ring and sector,
+five per symbol and polarization for 32APSK (4+12+16) and four for 16APSK (4+12), the
+fifth then zero.
+
+Configuration and status
+------------------------
+
+The register ring in the ``ring_clk`` domain holds the configuration. It reaches the core
+as a held bus qualified by a toggle, synchronized in the core. The ring side sends the
+configuration after each ``ring_update``, once when its own reset ends, and once when the
+core-ready level, synchronized into the ring domain, rises. The core captures only on an
+edge of the synchronized toggle, and its edge register is loaded from the synchronizer's
+output during reset, so a reset neither makes nor hides an edge.
+
+Status goes the other way in the same form: the core sends a snapshot every 256 core cycles
+from a free-running counter, changed or not, so a status change is never lost to a ring
+reset or to two changes within one ring period. The ring side captures the snapshot on each
+synchronized toggle edge. The fields are listed in the interface notes.
+
+Clocks, resets and modes
+------------------------
+
+======== ========== ===================================== ===============================
+clock    port       period                                domain
+======== ========== ===================================== ===============================
+core     clk        0.909 ns (func), 10 ns (shift)        everything but the ring
+ring     ring_clk   10 ns, asynchronous to clk            ring shift register, ring side
+======== ========== ===================================== ===============================
+
+Each reset is asynchronous at its pin and synchronized in its own domain by plain scan
+flops; inside, every reset is synchronous. A synchronized reset forces every clock-gate
+enable of its domain on, so that gated flops are reset too. The gated units are the
+transform, the butterfly, phase and demap (enable ``adv``), the engine (enable: an update
+in progress) and the input-ring writer (enable ``smp_valid``).
+
+Scan: full scan in 16 chains, chains 0 to 14 in the clk domain and chain 15 in the
+ring_clk domain. Scan flops are SDFH cells, clock gates are the library ICG with SE on
+``scan_en``. In mode func ``scan_en`` is held at 0; in mode shift both clocks run at 100 MHz
+and ``scan_en`` is left free, so that the clock gates pass edges and the change from shift
+to capture is timed.
+
+Scaling and levels
+------------------
+
+The stimulus and the default configuration assume these levels, in units of the 10-bit
+input sample:
+
+* data symbols with an rms of 128 per polarization (12 dB below full scale);
+* pilot bins of magnitude 512 * sqrt(2) in forward-transform units;
+* equalized symbols, after the inverse transform, at 8 times the transmitted symbol,
+  so the default 16APSK radii are 428 and 1,156 (ring ratio 2.7).
+
+Unit boundaries
+---------------
+
+All signals below are in the clk domain. "Frame-time" signals change only in cycles with
+``adv`` high. Each gated unit builds its own gated clock with ``leq_icg`` (enable ``adv``
+or its own activity, or ``core_rst``), keeps its macros on the free clock, and captures a
+wall-time pulse from another unit with a flop on the free clock. ``core_rst`` is the
+synchronized core reset, active high.
+
+================= ============ ======= ==================================================================
+signal            from, to     width   meaning and timing
+================= ============ ======= ==================================================================
+adv               ctl, all     1       frame-time advance
+frame_cycle       ctl, all     8       cycle of the current frame, 0 to 255
+frame_window      ctl, all     4       window index mod 16 of the current frame's window n
+ring_sample       ctl, fft     28      in the frame-time cycle with frame_cycle s in slot A (C), X (Y) of
+                                       pair s of window n as {Q, I}, 14 bits each, the sample shifted
+                                       left by 3
+fft_tag           ctl, fft     8       tag of the block entering the FFT, sampled with its first point:
+                                       [1:0] pass (0 A, 1 B, 2 C, 3 D), [5:2] window index of the
+                                       block's data (n for A and C, n-1 for B and D), [6] pilot write
+                                       (A or C of an accepted pilot window), [7] block valid
+bin_sample        bfly, fft    28      in the frame-time cycle with frame_cycle 64+p (192+p), X' (Y') of
+                                       bin p of window n-1
+fft_out_data      fft, bfly    28      FFT output, {Q, I}
+fft_out_index     fft, bfly    6       natural bin (forward) or position (inverse) of fft_out_data
+fft_out_tag       fft, bfly    8       tag of the block that fft_out_data belongs to; bit 7 is zero
+                                       until the first block leaves
+pilot_write_*     bfly, eng    -       pilot RAM write port: enable, address (7), data (64), mask (64)
+coef_write_*      eng, bfly    -       coefficient write: enable, bin (6), data (128); bfly steers it
+                                       into the bank that is not active
+eng_start         ctl, eng     1       pulse: the accepted pair is complete in the pilot RAM
+                                       (frame-time, frame b+1, frame_cycle 32)
+eng_pass1_busy    eng, ctl     1       pass 1 still reads the pilot RAM
+eng_done          eng, ctl,    1       wall-time pulse: the last coefficient of an update is written
+                  bfly
+eng_cycles        eng, ctl     13      length of the last completed update
+phase_valid       dmp, eng     1       frame-time pulse: phase_x and phase_y hold a new capture
+phase_x, phase_y  dmp, eng     16      predicted loop phases for the pilot pair, fraction of a turn
+dmp_start         ctl, dmp     1       frame-time pulse at frame_cycle 80: the demap starts window
+                                       dmp_window (two windows behind the frame's)
+dmp_window        ctl, dmp     4       window index mod 16 of the window the demap starts
+dmp_mask          ctl, dmp     16      bit j: symbol j is not sent (pilot marker, or window -1)
+out_read_*        dmp, fft     -       output RAM read port: enable, address (6), data (64)
+cfg               ctl, all     75      the core's configuration (cfg_t), changes at any cycle
+================= ============ ======= ==================================================================
+
+Unit sections
+-------------
+
+The arithmetic of each unit is specified in its own section below.
+
+.. include:: plan_transform.rst
+.. include:: plan_butterfly.rst
+.. include:: plan_engine.rst
+.. include:: plan_demap.rst
+.. include:: plan_control.rst
+.. include:: plan_floorplan.rst

@@ -1,0 +1,23 @@
+// Simulation model of the fakeram7_64x256 single-port SRAM, with the pins of its LEF.
+module fakeram7_64x256 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input  [5:0]       addr_in,
+  input  [255:0]     wd_in,
+  output reg [255:0] rd_out
+);
+
+  reg [255:0] mem [0:63];
+
+  // A write leaves the read data unchanged; read data holds between reads.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
