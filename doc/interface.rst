@@ -40,9 +40,10 @@ Sample stream
 -------------
 
 A pair is transferred in each cycle with ``smp_valid`` high. The stream averages one pair
-every 8 cycles. Pairs may come closer together or further apart within the ring's slack:
-up to 24 pairs early and up to 25 pairs late against the ideal rate, counted from the
-moment of alignment. There is no back-pressure.
+every 8 cycles. Pairs may come closer together or further apart: the spread between the
+earliest and the latest arrival against the ideal rate, counted from alignment, may be up
+to 40 pairs (320 cycles). A late pair holds the frames, which then stay later by its
+lateness. There is no back-pressure.
 
 After a core reset the block discards pairs until it has seen a pair with ``smp_pilot``
 low followed by a pair with ``smp_pilot`` high. That pair is pair 0 of the aligned

@@ -132,9 +132,12 @@ ring word keeps its old contents.
 The sequencer starts frame n+1 in the cycle after frame n's last cycle if pair 16+32(n+1)+63
 has been written; otherwise it holds, and sets the sticky underrun bit (frame 0 excepted).
 With samples exactly at rate, frames never hold. A late pair holds the sequencer by its
-lateness, and the schedule then stays later by that amount, which the ring's slack
-absorbs. The slack is 128 - 79 = 49 pairs at the reread of slot C, which we split as 24
-pairs of early arrival and 25 of late arrival (about 190 and 200 cycles).
+lateness, and the schedule then stays later by that amount. Early pairs are limited by the
+ring. When a frame starts on time, 24 more pairs arrive before its slot C ends, so the
+writer is 87 pairs ahead of the oldest needed word, and 40 pairs of the 128 remain. The
+spread between the earliest and the latest arrival against the ideal rate, counted from
+alignment, may therefore be up to 40 pairs (320 cycles) without a drop. Releasing the
+window word by word during slot C would gain about 8 pairs, which we do not need.
 
 Transform
 ---------

@@ -41,16 +41,16 @@ package leq_pkg;
     logic        apsk32;         // [0]
   } cfg_t;
 
-  localparam cfg_t CfgDefault = '{
-    smooth_shift:  3'd2,
-    noise_load:    16'd64,
-    llr_scale:     8'd32,
-    loop_ki_shift: 4'd10,
-    loop_kp_shift: 4'd4,
-    radius3:       13'd1307,
-    radius2:       13'd1156,
-    radius1:       13'd428,
-    apsk32:        1'b0
+  localparam cfg_t CfgDefault = {
+    3'd2,      // smooth_shift
+    16'd64,    // noise_load
+    8'd32,     // llr_scale
+    4'd10,     // loop_ki_shift
+    4'd4,      // loop_kp_shift
+    13'd1307,  // radius3
+    13'd1156,  // radius2
+    13'd428,   // radius1
+    1'b0       // apsk32
   };
 
   typedef struct packed {

@@ -1,0 +1,74 @@
+// Input-ring writer: alignment, pair numbering and the overrun rule.
+module leq_ctl_writer (
+  input  logic        clk,
+  input  logic        core_rst,
+  input  logic        scan_en,
+  input  logic        smp_valid,
+  input  logic [39:0] smp_data,
+  input  logic        smp_pilot,
+  input  logic [4:0]  oldest_window,    // window whose first pair is the oldest still needed
+  output logic [9:0]  pair_count,       // number of the next pair, modulo 1024
+  output logic        ring_write_en,
+  output logic [6:0]  ring_write_addr,
+  output logic [63:0] ring_write_data,
+  output logic        aligned,
+  output logic        overrun
+);
+
+  import leq_pkg::*;
+
+  logic       writer_clk;
+  logic       seen_low;
+  logic       first_pair;
+  logic       counted;
+  logic signed [9:0] lead;            // pair_count less the oldest needed pair
+  logic       drop;
+
+  // GATED CLOCK
+  leq_icg u_icg (
+    .clk       (clk),
+    .enable    (smp_valid | core_rst),
+    .scan_en   (scan_en),
+    .gated_clk (writer_clk)
+  );
+
+  // ALIGNMENT
+  assign first_pair = ~aligned & seen_low & smp_pilot;
+  assign counted = aligned | first_pair;
+
+  // OVERRUN RULE
+  // The lead over the oldest needed pair stays between -16 and 128 in operation. It is kept
+  // modulo 1024, so an input more than 383 pairs past the first drop is no longer dropped.
+  assign lead = pair_count - {oldest_window, 5'(AlignOffset)};
+  assign drop = lead >= 10'sd128;
+
+  // RING WRITE
+  assign ring_write_en = smp_valid & ~core_rst & counted & ~drop;
+  assign ring_write_addr = pair_count[6:0];
+  assign ring_write_data = {23'd0, smp_pilot, smp_data};
+
+  // WRITER STATE
+  // The gate opens only for a valid pair or during reset, so no valid term is needed here.
+  always_ff @(posedge writer_clk) begin
+    if (core_rst) begin
+      seen_low <= 1'b0;
+      aligned <= 1'b0;
+      pair_count <= '0;
+      overrun <= 1'b0;
+    end else begin
+      if (~smp_pilot) begin
+        seen_low <= 1'b1;
+      end
+      if (first_pair) begin
+        aligned <= 1'b1;
+      end
+      if (counted) begin
+        pair_count <= pair_count + 10'd1;
+      end
+      if (counted & drop) begin
+        overrun <= 1'b1;
+      end
+    end
+  end
+
+endmodule
