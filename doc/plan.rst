@@ -143,8 +143,10 @@ Transform
 ---------
 
 A pipelined single-path delay-feedback FFT of 64 points, forward and inverse (conjugate
-twiddles), 14-bit data, with the first stage's 32-word delay in a fakeregfile_32x46 (28
-data bits and the pass tag). Scaling:
+twiddles), 14-bit data, with the first stage's 32-word delay in a fakeregfile_32x46. That
+delay holds 30 data bits, since the first stage keeps its differences at 15 bits; every
+stage takes its direction and twiddle phase from the frame cycle, so no tag is stored.
+Scaling:
 
 * forward input: the 10-bit sample shifted left by 3 into 14 bits;
 * forward output: the DFT divided by 8;

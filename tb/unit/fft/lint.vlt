@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -rule UNUSEDPARAM -file "*leq_pkg.sv"
+lint_off -rule DECLFILENAME -file "*icg_cell.sv"
