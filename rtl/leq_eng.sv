@@ -1,0 +1,410 @@
+// Matrix engine: channel estimate from each pilot pair and its noise-loaded inverse per bin.
+module leq_eng #(
+  parameter int NumRegs = leq_pkg::NumRegs
+) (
+  input  logic                 clk,
+  input  logic                 core_rst,
+  input  logic                 scan_en,
+  input  leq_pkg::cfg_t        cfg,
+
+  input  logic                 eng_start,
+  input  logic                 phase_valid,
+  input  logic [15:0]          phase_x,
+  input  logic [15:0]          phase_y,
+
+  input  logic                 pilot_write_en,
+  input  logic [6:0]           pilot_write_addr,
+  input  logic [63:0]          pilot_write_data,
+  input  logic [63:0]          pilot_write_mask,
+
+  output logic                 coef_write_en,
+  output logic [5:0]           coef_write_bin,
+  output logic [127:0]         coef_write_data,
+
+  output logic                 eng_pass1_busy,
+  output logic                 eng_done,
+  output logic [12:0]          eng_cycles
+);
+
+  localparam int AddrBits = $clog2(NumRegs);
+
+  initial begin
+    assert (NumRegs >= 12 && NumRegs <= 24);
+  end
+
+  // CLOCK GATE
+  logic running;
+  logic gated_clk;
+
+  leq_icg u_icg (
+    .clk       (clk),
+    .enable    (running || eng_start || phase_valid || eng_done || core_rst),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // SEQUENCER
+  logic                phasor_start;
+  logic                phasor_done;
+  logic                last_write;
+  logic [15:0]         noise_load;
+  logic [2:0]          smooth_shift;
+  logic                first_update;
+  logic                pilot_read_en;
+  logic [6:0]          pilot_read_addr;
+  logic                pilot_capture_a;
+  logic                pilot_capture_pair;
+  logic [1:0]          pilot_select;
+  logic                estimate_enable;
+  logic                estimate_write;
+  logic [5:0]          estimate_addr;
+  logic [1:0]          estimate_field_a;
+  logic [1:0]          estimate_field_b;
+  logic [AddrBits-1:0] read_addr [4];
+  logic [35:0]         read_data [4];
+  logic                mul_valid;
+  logic [3:0]          mul_form;
+  logic [1:0]          mul_source_a;
+  logic                mul_source_b;
+  logic                mul_accumulate;
+  logic                mul_load;
+  logic [1:0]          mul_shift;
+  logic                mul_half;
+  logic                mul_det;
+  logic [1:0]          mul_write_en;
+  logic [AddrBits-1:0] mul_write_addr;
+  logic                mul_coef;
+  logic [1:0]          mul_field;
+  logic [5:0]          mul_bin;
+  logic                add_valid;
+  logic [AddrBits-1:0] add_addr;
+
+  leq_eng_seq #(
+    .NumRegs  (NumRegs),
+    .AddrBits (AddrBits)
+  ) u_seq (
+    .clk                (gated_clk),
+    .core_rst           (core_rst),
+    .eng_start          (eng_start),
+    .phase_valid        (phase_valid),
+    .cfg_noise_load     (cfg.noise_load),
+    .cfg_smooth_shift   (cfg.smooth_shift),
+    .phasor_done        (phasor_done),
+    .last_write         (last_write),
+    .running            (running),
+    .phasor_start       (phasor_start),
+    .pass1_busy         (eng_pass1_busy),
+    .noise_load         (noise_load),
+    .smooth_shift       (smooth_shift),
+    .first_update       (first_update),
+    .pilot_read_en      (pilot_read_en),
+    .pilot_read_addr    (pilot_read_addr),
+    .pilot_capture_a    (pilot_capture_a),
+    .pilot_capture_pair (pilot_capture_pair),
+    .pilot_select       (pilot_select),
+    .estimate_enable    (estimate_enable),
+    .estimate_write     (estimate_write),
+    .estimate_addr      (estimate_addr),
+    .estimate_field_a   (estimate_field_a),
+    .estimate_field_b   (estimate_field_b),
+    .read_addr          (read_addr),
+    .mul_valid          (mul_valid),
+    .mul_form           (mul_form),
+    .mul_source_a       (mul_source_a),
+    .mul_source_b       (mul_source_b),
+    .mul_accumulate     (mul_accumulate),
+    .mul_load           (mul_load),
+    .mul_shift          (mul_shift),
+    .mul_half           (mul_half),
+    .mul_det            (mul_det),
+    .mul_write_en       (mul_write_en),
+    .mul_write_addr     (mul_write_addr),
+    .mul_coef           (mul_coef),
+    .mul_field          (mul_field),
+    .mul_bin            (mul_bin),
+    .add_valid          (add_valid),
+    .add_addr           (add_addr)
+  );
+
+  // PILOT RAM
+  logic [63:0] pilot_read_data;
+
+  leq_rf128x64 u_pilot_ram (
+    .clk        (clk),
+    .write_en   (pilot_write_en),
+    .write_addr (pilot_write_addr),
+    .write_data (pilot_write_data),
+    .write_mask (pilot_write_mask),
+    .read_en    (pilot_read_en),
+    .read_addr  (pilot_read_addr),
+    .read_data  (pilot_read_data)
+  );
+
+  logic [35:0] pilot_estimate;
+
+  leq_eng_pilot u_pilot (
+    .clk          (gated_clk),
+    .restart      (phasor_start),
+    .read_data    (pilot_read_data),
+    .capture_a    (pilot_capture_a),
+    .capture_pair (pilot_capture_pair),
+    .select       (pilot_select),
+    .estimate     (pilot_estimate)
+  );
+
+  // ESTIMATE RAM
+  logic [255:0] estimate_read_data;
+  logic [255:0] estimate_write_data;
+  logic [35:0]  estimate_a;
+  logic [35:0]  estimate_b;
+
+  leq_sram64x256 u_estimate_ram (
+    .clk        (clk),
+    .enable     (estimate_enable),
+    .write_en   (estimate_write),
+    .addr       (estimate_addr),
+    .write_data (estimate_write_data),
+    .read_data  (estimate_read_data)
+  );
+
+  assign estimate_a = estimate_read_data[36*estimate_field_a +: 36];
+  assign estimate_b = estimate_read_data[36*estimate_field_b +: 36];
+
+  // NORMALIZING EXPONENT
+  // e = min(16 - bit length of the largest part, noise limit), stored as e + 1 beside H.
+  logic [16:0] spread;
+  logic [4:0]  length;
+  logic [3:0]  noise_limit;      // e_max + 1
+  logic [3:0]  exponent_code;
+  logic [4:0]  noise_length;
+
+  always_comb begin
+    spread = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int h = 0; h < 2; h++) begin
+        logic [17:0] part;
+        part = read_data[p][18*h +: 18];
+        spread = spread | (part[16:0] ^ {17{part[17]}});
+      end
+    end
+  end
+
+  always_comb begin
+    length = '0;
+    for (int i = 0; i < 17; i++) begin
+      if (spread[i]) begin
+        length = 5'(i + 1);
+      end
+    end
+  end
+
+  always_comb begin
+    noise_length = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (noise_load[i]) begin
+        noise_length = 5'(i + 1);
+      end
+    end
+  end
+
+  assign noise_limit = (noise_length <= 5'd9) ? 4'd9 : 4'((5'd27 - noise_length) >> 1);
+  assign exponent_code = (5'd17 - length < {1'b0, noise_limit}) ? 4'(5'd17 - length) : noise_limit;
+
+  assign estimate_write_data = {108'd0, exponent_code, read_data[3], read_data[2], read_data[1], read_data[0]};
+
+  // REGISTER FILE
+  logic [1:0]          write1_en;
+  logic [AddrBits-1:0] write1_addr;
+  logic [35:0]         write1_data;
+  logic [1:0]          result_write_en;
+  logic [AddrBits-1:0] result_addr;
+  logic [35:0]         result_data;
+
+  leq_eng_regfile #(
+    .NumRegs  (NumRegs),
+    .AddrBits (AddrBits)
+  ) u_regfile (
+    .clk         (gated_clk),
+    .write0_en   (result_write_en),
+    .write0_addr (result_addr),
+    .write0_data (result_data),
+    .write1_en   (write1_en),
+    .write1_addr (write1_addr),
+    .write1_data (write1_data),
+    .read_addr   (read_addr),
+    .read_data   (read_data)
+  );
+
+  // MULTIPLIER
+  logic [35:0]         operand_a;
+  logic [35:0]         operand_b;
+  logic                result_coef;
+  logic [1:0]          result_field;
+  logic [5:0]          result_bin;
+  logic                det_valid;
+  logic [37:0]         det_value;
+  logic [AddrBits-1:0] det_addr;
+
+  always_comb begin
+    case (mul_source_a)
+      2'd1: operand_a = pilot_estimate;
+      2'd2: operand_a = estimate_a;
+      default: operand_a = read_data[0];
+    endcase
+  end
+
+  assign operand_b = mul_source_b ? estimate_b : read_data[1];
+
+  leq_eng_cmul #(
+    .AddrBits (AddrBits)
+  ) u_cmul (
+    .clk                (gated_clk),
+    .core_rst           (core_rst),
+    .issue_valid        (mul_valid),
+    .issue_form         (mul_form),
+    .issue_a            (operand_a),
+    .issue_b            (operand_b),
+    .issue_accumulate   (mul_accumulate),
+    .issue_load         (mul_load),
+    .issue_shift        (mul_shift),
+    .issue_half         (mul_half),
+    .issue_exponent     (estimate_read_data[147:144]),
+    .issue_det_exponent (read_data[1][23:18]),
+    .issue_det          (mul_det),
+    .issue_write_en     (mul_write_en),
+    .issue_write_addr   (mul_write_addr),
+    .issue_coef         (mul_coef),
+    .issue_field        (mul_field),
+    .issue_bin          (mul_bin),
+    .noise_load         (noise_load),
+    .result_data        (result_data),
+    .result_write_en    (result_write_en),
+    .result_addr        (result_addr),
+    .result_coef        (result_coef),
+    .result_field       (result_field),
+    .result_bin         (result_bin),
+    .det_valid          (det_valid),
+    .det_value          (det_value),
+    .det_addr           (det_addr)
+  );
+
+  // RECIPROCAL
+  logic                reciprocal_valid;
+  logic [35:0]         reciprocal_data;
+  logic [AddrBits-1:0] reciprocal_addr;
+
+  leq_eng_recip #(
+    .AddrBits (AddrBits)
+  ) u_recip (
+    .clk          (gated_clk),
+    .core_rst     (core_rst),
+    .det_valid    (det_valid),
+    .det_value    (det_value),
+    .det_addr     (det_addr),
+    .result_valid (reciprocal_valid),
+    .result_data  (reciprocal_data),
+    .result_addr  (reciprocal_addr)
+  );
+
+  // SMOOTHING ADDER
+  logic                smooth_valid;
+  logic [35:0]         smooth_data;
+  logic [AddrBits-1:0] smooth_addr;
+
+  leq_eng_cadd #(
+    .AddrBits (AddrBits)
+  ) u_cadd (
+    .clk          (gated_clk),
+    .core_rst     (core_rst),
+    .issue_valid  (add_valid),
+    .issue_new    (read_data[2]),
+    .issue_old    (first_update ? 36'd0 : estimate_b),
+    .issue_shift  (first_update ? 3'd0 : smooth_shift),
+    .issue_addr   (add_addr),
+    .result_valid (smooth_valid),
+    .result_data  (smooth_data),
+    .result_addr  (smooth_addr)
+  );
+
+  // PHASORS
+  logic        phasor_valid;
+  logic        phasor_column;
+  logic [35:0] phasor_data;
+
+  leq_eng_phasor u_phasor (
+    .clk           (gated_clk),
+    .core_rst      (core_rst),
+    .start         (phasor_start),
+    .phase_x       (phase_x),
+    .phase_y       (phase_y),
+    .result_valid  (phasor_valid),
+    .result_column (phasor_column),
+    .result_data   (phasor_data),
+    .done          (phasor_done)
+  );
+
+  // SECOND WRITE PORT
+  // The adder, the reciprocal and the phasors never write in the same cycle.
+  always_comb begin
+    write1_en = 2'b00;
+    write1_addr = smooth_addr;
+    write1_data = smooth_data;
+    if (smooth_valid) begin
+      write1_en = 2'b11;
+    end
+    if (reciprocal_valid) begin
+      write1_en = 2'b11;
+      write1_addr = reciprocal_addr;
+      write1_data = reciprocal_data;
+    end
+    if (phasor_valid) begin
+      write1_en = 2'b11;
+      write1_addr = AddrBits'(phasor_column);
+      write1_data = phasor_data;
+    end
+  end
+
+  // COEFFICIENT WRITE
+  always_ff @(posedge gated_clk) begin
+    if (result_coef) begin
+      coef_write_data[32*result_field +: 32] <= {result_data[33:18], result_data[15:0]};
+      coef_write_bin <= result_bin;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (core_rst) begin
+      coef_write_en <= 1'b0;
+      eng_done <= 1'b0;
+    end else begin
+      coef_write_en <= result_coef && (result_field == 2'd3);
+      eng_done <= last_write;
+    end
+  end
+
+  assign last_write = coef_write_en && (coef_write_bin == 6'd63);
+
+  // UPDATE LENGTH
+  logic        counting;
+  logic [12:0] count;
+
+  always_ff @(posedge gated_clk) begin
+    if (core_rst) begin
+      counting <= 1'b0;
+      count <= '0;
+      eng_cycles <= '0;
+    end else begin
+      if (pilot_read_en && pilot_read_addr == 7'd0) begin
+        counting <= 1'b1;
+        count <= 13'd2;
+      end else if (counting && count != 13'h1FFF) begin
+        count <= count + 13'd1;
+      end
+      if (last_write) begin
+        counting <= 1'b0;
+        eng_cycles <= count;
+      end
+    end
+  end
+
+endmodule
