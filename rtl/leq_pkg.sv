@@ -23,7 +23,7 @@ package leq_pkg;
   localparam int StatusInterval = 256;   // core cycles between status snapshots
 
   // REGISTER FILE SIZE
-  localparam int NumRegs = 16;
+  localparam int NumRegs = 12;
 
   // CONFIGURATION FIELDS
   localparam int CfgBits = 75;
