@@ -1,0 +1,139 @@
+SHELL := /bin/bash
+include flow/config.mk
+
+BUILD := build/flow
+SDC_FILES := constraints/lichen_eq_func.sdc constraints/lichen_eq_shift.sdc constraints/lichen_eq_common.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+export TMPDIR := /tmp
+export BUILD FLOW_HOME TECH_LEF CELL_LEFS MACRO_LEFS MACROS MACRO_LIBS SLOW_LIBS FAST_LIBS
+export SCAN_CHAINS RING_CHAIN ASPECT CORE_UTILIZATION CORE_MARGIN KEEPOUT_SIZE KEEPOUT_HEIGHT_FRACTION
+export MACRO_HALO MACRO_CHANNEL TAP_DISTANCE PDN_M7_PITCH PLACE_DENSITY REPAIR_TIMING THREADS
+
+.PHONY: all synth scan floorplan pdn global_place place check check-faults ci ci-signoff ci-place ci-early ci-check ci-pytest clean
+all: place
+
+# STAGE SIGNATURES
+# A stage reruns only when the content of its inputs or settings changes: each signature file is
+# rewritten only when the hash differs, so make sees a new date only then.
+define signature
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+# LIBRARIES
+$(LIB_DIR)/%.lib: | $(LIB_DIR)
+	@if [ -f $(LIB_SOURCE)/$*.lib.gz ]; then gunzip -c $(LIB_SOURCE)/$*.lib.gz > $@; else cp $(LIB_SOURCE)/$*.lib $@; fi
+$(LIB_DIR):
+	mkdir -p $@
+
+# SYNTHESIS
+$(BUILD)/1_synth.sig: FORCE
+	$(call signature,flow/synth.tcl design.json $(RTL_FILES),$(VT_LIST) $(DONT_USE) $(SYNTH_UNITS) $(SYNTH_CLOCK_PS) $(TIE_HIGH) $(TIE_LOW))
+
+$(BUILD)/synth.v: $(BUILD)/1_synth.sig $(SLOW_LIBS)
+	OUT_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" RTL_INC=rtl SLOW_LIBS="$(SLOW_LIBS)" FLOP_LIB=$(SLOW_FLOP_LIB) \
+	  DONT_USE="$(DONT_USE)" SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_CLOCK_PS=$(SYNTH_CLOCK_PS) \
+	  TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" \
+	  yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
+	python3 scripts/unit_cells.py $(BUILD)/synth_units.txt | tee $(BUILD)/synth_units_summary.txt
+
+synth: $(BUILD)/synth.v
+
+# SCAN REPLACEMENT
+$(BUILD)/2_scan.sig: $(BUILD)/synth.v FORCE
+	$(call signature,$(BUILD)/synth.v flow/scan_replace.tcl flow/libraries.tcl,)
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_scan.sig $(SLOW_LIBS) $(FAST_LIBS)
+	$(OPENROAD) -log $(BUILD)/2_scan.log flow/scan_replace.tcl
+	cat $(BUILD)/2_scan.rpt
+
+scan: $(BUILD)/2_scan.odb
+
+# FLOORPLAN
+$(BUILD)/3_floorplan.sig: $(BUILD)/2_scan.odb FORCE
+	$(call signature,$(BUILD)/2_scan.odb flow/floorplan.tcl flow/libraries.tcl,$(ASPECT) $(CORE_UTILIZATION) $(CORE_MARGIN) $(KEEPOUT_SIZE) $(KEEPOUT_HEIGHT_FRACTION) $(MACRO_HALO) $(MACRO_CHANNEL) $(TAP_DISTANCE))
+
+$(BUILD)/3_floorplan.odb: $(BUILD)/3_floorplan.sig
+	$(OPENROAD) -log $(BUILD)/3_floorplan.log flow/floorplan.tcl
+	cat $(BUILD)/3_floorplan.rpt
+
+floorplan: $(BUILD)/3_floorplan.odb
+
+# POWER GRID
+$(BUILD)/4_pdn.sig: $(BUILD)/3_floorplan.odb FORCE
+	$(call signature,$(BUILD)/3_floorplan.odb flow/pdn.tcl flow/libraries.tcl,$(PDN_M7_PITCH))
+
+$(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.sig
+	$(OPENROAD) -log $(BUILD)/4_pdn.log flow/pdn.tcl
+
+pdn: $(BUILD)/4_pdn.odb
+
+# PLACEMENT
+$(BUILD)/5_1_global_place.sig: $(BUILD)/4_pdn.odb FORCE
+	$(call signature,$(BUILD)/4_pdn.odb flow/global_place.tcl flow/libraries.tcl $(SDC_FILES),$(PLACE_DENSITY))
+
+$(BUILD)/5_1_global_place.odb: $(BUILD)/5_1_global_place.sig
+	$(OPENROAD) -log $(BUILD)/5_1_global_place.log flow/global_place.tcl
+	cat $(BUILD)/5_1_global_place.rpt
+
+$(BUILD)/5_2_scan_stitch.sig: $(BUILD)/5_1_global_place.odb FORCE
+	$(call signature,$(BUILD)/5_1_global_place.odb flow/scan_stitch.tcl flow/libraries.tcl,$(SCAN_CHAINS) $(RING_CHAIN))
+
+$(BUILD)/5_2_scan_stitch.odb: $(BUILD)/5_2_scan_stitch.sig
+	$(OPENROAD) -log $(BUILD)/5_2_scan_stitch.log flow/scan_stitch.tcl
+	cat $(BUILD)/5_2_scan_stitch.rpt
+
+$(BUILD)/5_3_detail_place.sig: $(BUILD)/5_2_scan_stitch.odb FORCE
+	$(call signature,$(BUILD)/5_2_scan_stitch.odb flow/detail_place.tcl flow/libraries.tcl $(SDC_FILES),$(REPAIR_TIMING))
+
+$(BUILD)/5_3_detail_place.odb: $(BUILD)/5_3_detail_place.sig
+	$(OPENROAD) -log $(BUILD)/5_3_detail_place.log flow/detail_place.tcl
+	cat $(BUILD)/5_3_detail_place.rpt
+
+global_place: $(BUILD)/5_2_scan_stitch.odb
+place: $(BUILD)/5_3_detail_place.odb
+
+# OWN CHECKS
+PLACED := $(BUILD)/5_3_detail_place.odb
+check: $(PLACED)
+	CHECK_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-faults: $(PLACED)
+	tests/floorplan_check/run.sh $(PLACED)
+
+# CONTINUOUS INTEGRATION
+# CI places without timing repair, which alone would take most of its time budget. Every step
+# gets the same setting, so that no later step rebuilds the placement with repair.
+CI_STEPS := ci-signoff ci-place ci-early ci-check ci-pytest
+PYTEST = $(shell for python in /usr/bin/python3 python3; do $$python -c 'import pytest, numpy' 2>/dev/null && echo $$python && break; done) -m pytest
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step REPAIR_TIMING=0; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-signoff:
+	signoff run signoff/lichen_eq.toml --only lock,design,bench
+
+ci-place: place
+
+ci-early: $(PLACED)
+	signoff run signoff/lichen_eq.toml --early $(PLACED)
+
+ci-check: check
+
+ci-pytest:
+	$(PYTEST) -q tests
+
+clean:
+	rm -rf $(BUILD)

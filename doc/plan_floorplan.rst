@@ -1,0 +1,126 @@
+Floorplan and physical design
+-----------------------------
+
+The block is one flat placement of the scan netlist and the nine macros on a rectangle
+1.3 times as wide as it is tall. The flow is our own Yosys and OpenROAD Tcl, one script per
+stage under ``flow/``, each writing a checkpoint in ``build/flow/`` (``make place`` runs it up
+to detailed placement). The floorplan script finds every macro by its master and its
+hierarchical instance name, so the placement below follows the RTL without hand-typed
+coordinates.
+
+Outline
+~~~~~~~
+
+The core holds the standard cells of the scan netlist and the macros at a starting
+utilization of 54%. A margin of 2.16 um (eight rows) separates core and die on every side, and
+the die keeps the 1.3:1 ratio with the margin included. With the die height ``h`` and the
+margin ``m``, the height solves ``(1.3 h - 2m)(h - 2m) = A``, where ``A`` is the core area.
+The height is then rounded to 2.16 um and the width to 0.432 um, the grids on which rows,
+sites and M4 pin tracks all agree.
+
+The outline follows the netlist, so it moves a little with each synthesis. For the current
+RTL:
+
+==============================  ====================
+quantity                        value
+==============================  ====================
+standard cells (scan netlist)   9,357 um2
+macros                          5,988 um2
+die                             196.560 x 151.200 um
+core                            28,236 um2
+starting utilization            54.3%
+==============================  ====================
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro pin lies on the macro's west edge on M4, so in R0 the pins face west and in MY
+they face east. Only these two orientations are used. Each macro is placed from the data
+flow:
+
+* The two input-ring register files stand on the west edge, one above the other, in MY so
+  that their pins face the transform. They are centred on the sample pins and kept below
+  the north band.
+* The FFT's first-stage delay stands on the south edge, halfway between the input ring and
+  the keep-out, with the transform around it.
+* The north band is as tall as a 64x256 SRAM (46.8 um). From west to east it holds the
+  estimate RAM (R0) and the pilot RAM (MY) with the matrix engine south of them, then
+  coefficient banks A (MY) and B (R0) facing each other across a 15 um channel. The channel
+  holds the bank select, the coefficient register and the macros' hold buffers.
+* The bin RAM stands east of the keep-out, level with it, and its pins face the keep-out
+  across a 15 um gap. The channel between the banks is centred on it, so the butterfly's
+  multipliers sit between the banks and the bin RAM.
+* The output RAM stands on the east edge beside the LLR pins, with phase and demap west of
+  it.
+
+A row segment beside a macro that is shorter than 14 um gets no well tap, so every gap
+beside a macro is either closed (under the 1 um halo) or at least 15 um wide. Macro origins
+snap to 0.432 um across and 2.16 um up.
+
+Keep-out
+~~~~~~~~
+
+The chip's process monitor takes a 20 x 20 um square, centred left to right, whose centre
+lies at 40% of the die height. It carries a placement blockage and routing blockages on M1
+to M5. The rows through it are split at its edges, so that neither cells nor the M1 and M2
+rails enter it, and the power grid generator keeps its M5 straps out of the routing
+blockage. M6 and M7 straps and signal routing cross it. The power-grid stage stops if any
+supply shape on M1 to M5 lies inside.
+
+Pins
+~~~~
+
+================================  =====  ==================================================
+ports                             edge   position
+================================  =====  ==================================================
+smp_valid, smp_data, smp_pilot    west   level with the input ring (M4)
+llr_valid, llr_data               east   level with the output RAM, 10 um either side (M4)
+clk, rst_n, ring_*, scan_*        south  placed by the pin placer along the edge (M5)
+================================  =====  ==================================================
+
+Power grid
+~~~~~~~~~~
+
+=====  ===========  =========  ===============================================
+layer  direction    width      pitch and use
+=====  ===========  =========  ===============================================
+M1     horizontal   0.018 um   rails on every row (0.54 um pitch)
+M2     horizontal   0.018 um   rails on every row, stacked on M1
+M5     vertical     0.12 um    straps, 5.4 um pitch, also over the macros
+M6     horizontal   0.288 um   straps, 5.4 um pitch
+M7     vertical     0.544 um   straps, 10.8 um pitch, block supply pins
+=====  ===========  =========  ===============================================
+
+The macros' supply pins are M4 stripes. The core's M5 straps cross them and take vias down
+to M4, and a macro grid adds the vias from M5 to M7 over each macro. The vias between M6 and
+M7 use a cut pitch of 0.078 um, because the default array puts V6 cuts 34 nm apart where
+the rules want 45. The chip grid on M8 and M9 lands on the M7 straps, and the static drop is
+judged from those landing points (*Lichen-EQ integration notes*, section Power).
+
+Scan
+~~~~
+
+Synthesis maps every flop to the DFFHQN family, and a script then rebuilds each one as its
+SDFH twin under the same name, with SE on ``scan_en``. OpenROAD's own scan insertion is not
+used, because it fails on this kit. After global placement the flops are stitched into 16
+chains:
+
+* chains 0 to 14 hold the clk domain, cut into equal lengths from one serpentine order over
+  10.8 um bands of the core, so each chain covers one compact stretch;
+* chain 15 holds the ring_clk domain alone;
+* the stages of each synchronizer follow each other in their chain, so in shift every stage
+  but the last still feeds only the next, and no chain ends on a first stage;
+* ``scan_in[i]`` feeds the first flop of chain i and the last flop drives ``scan_out[i]``.
+
+SDFH has only an inverted output, so the shifted data inverts at every stage. The chains are
+listed in ``build/flow/scan_chains.txt``. With the current RTL they hold about 7,300 flops,
+some 470 a chain in the clk domain and about 200 in chain 15.
+
+Checks
+~~~~~~
+
+``scripts/check_floorplan.tcl`` holds a placed database to the targets above: outline ratio,
+utilization, keep-out size, place, cells and metal, pin sides, macro orientation, no metal
+above M7, an SLVT share of at most 32% of the cells, and the 16 chains traced from port to
+port with their clock domains. ``tests/floorplan_check/run.sh`` damages a copy of a placed
+database once for each target and shows that the check fails on it.

@@ -1,0 +1,52 @@
+# PLATFORM
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_SOURCE := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACROS := fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_SOURCE)/$(macro).lib)
+
+# LIBRARIES
+# RVT comes first: it gives the flops, the clock gates and the clock buffers. LVT and SLVT
+# serve only logic, and the SLVT share is held to the chip's leakage budget by a script.
+VT_LIST := RVT LVT SLVT
+lib_files = $(foreach vt,$(VT_LIST),$(foreach group,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 \
+            OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120 SEQ_$(vt)_$(1)_nldm_220123,$(LIB_DIR)/asap7sc7p5t_$(group).lib))
+LIB_DIR := build/flow/lib
+SLOW_LIBS = $(call lib_files,SS)
+FAST_LIBS = $(call lib_files,FF)
+SLOW_FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, so flops must map to the DFFHQN family that SDFH replaces.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SYNTH_UNITS := leq_ctl leq_ring leq_fft leq_bfly leq_eng leq_dmp
+SYNTH_CLOCK_PS := 909
+TIE_HIGH := TIEHIx1_ASAP7_75t_R H
+TIE_LOW := TIELOx1_ASAP7_75t_R L
+
+# SCAN
+SCAN_CHAINS := 16
+RING_CHAIN := 15
+
+# FLOORPLAN
+ASPECT := 1.3
+CORE_UTILIZATION := 0.54
+CORE_MARGIN := 2.16
+KEEPOUT_SIZE := 20.0
+KEEPOUT_HEIGHT_FRACTION := 0.40
+MACRO_HALO := 1.0
+MACRO_CHANNEL := 15.0
+TAP_DISTANCE := 25
+
+# POWER GRID
+PDN_M7_PITCH := 10.8
+
+# PLACEMENT
+PLACE_DENSITY := 0.62
+REPAIR_TIMING := 1
+THREADS := 8

@@ -1,0 +1,79 @@
+yosys -import
+
+set out $::env(OUT_DIR)
+set dont_use {}
+foreach pattern $::env(DONT_USE) {
+  lappend dont_use -dont_use $pattern
+}
+set liberty {}
+foreach lib $::env(SLOW_LIBS) {
+  lappend liberty -liberty $lib
+}
+set macro_liberty {}
+foreach lib $::env(MACRO_LIBS) {
+  lappend macro_liberty -liberty $lib
+}
+
+# LIBRARIES
+read_liberty -overwrite -setattr liberty_cell -lib {*}$::env(SLOW_LIBS) {*}$::env(MACRO_LIBS)
+
+# RTL
+# Assertions stay in the simulation only. Macros and kit cells come from their Liberty.
+set blackboxes {}
+foreach macro $::env(MACROS) {
+  lappend blackboxes --blackboxed-module $macro
+}
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top lichen_eq \
+  -I $::env(RTL_INC) {*}$blackboxes {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top lichen_eq
+
+# UNIT HIERARCHY
+# The units stay separate modules until the cells are counted, and everything below them is
+# flattened into them.
+foreach unit $::env(SYNTH_UNITS) {
+  setattr -mod -set keep_hierarchy 1 $unit\$*
+}
+
+# COARSE SYNTHESIS
+# Booth multipliers and Kogge-Stone carry chains: ripple adders and plain array multipliers
+# missed the clock by about 0.35 ns more in the engine's complex multiplier.
+synth -top lichen_eq -flatten -noabc -booth -run :fine
+
+# GENERIC MAPPING
+synth -top lichen_eq -noabc -extra-map +/choices/kogge-stone.v -run fine:check
+chformal -remove
+delete {t:$print}
+
+# REGISTER NAMES
+# Each flop is named after the bit that it drives, so equivalence can match registers.
+splitnets
+yosys rename -wire {t:$_*DFF*}
+opt -purge
+
+# FLOPS
+dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use
+opt
+setundef -zero
+
+# LOGIC
+# ABC sees every output loaded like four buffer inputs.
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $constraints "set_load 3.9"
+close $constraints
+abc -D $::env(SYNTH_CLOCK_PS) {*}$liberty {*}$dont_use -constr $out/abc.constr
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+
+# UNIT REPORT
+tee -o $out/synth_units.txt stat -top lichen_eq {*}$liberty {*}$macro_liberty
+
+# FLAT NETLIST
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+tee -o $out/synth_check.txt check -assert -mapped
+tee -o $out/synth_stat.txt stat {*}$liberty {*}$macro_liberty
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
