@@ -129,19 +129,25 @@ Datapath units
 ~~~~~~~~~~~~~~
 
 **Register file.** NREG entries of two 18-bit halves in flops, with separate write enables
-per half. Read ports 0 to 3 are plain multiplexers of all entries. Write port 0 takes the
+per half. Each of the read ports 0 to 3 can read any entry. Write port 0 takes the
 multiplier's result, port 1 the adder, the reciprocal or the phasor generator, which never
 write in the same cycle. A read of an entry that a port writes in the same cycle returns
-the written half (port 1 first). The read addresses come straight from sequencer flops, and
-the read data goes through one source multiplexer into the operand registers, so the
-bypass path is an address compare, the bypass multiplexer and the source multiplexer.
+the written half (port 1 first). The register file, its bypass and the operand registers
+close in one cycle without any multicycle exception, so the sequencer gives every read
+address one cycle early. The register file decodes it into one-hot entry selects, compares
+it with the writes of the next cycle and registers both, with one copy of the selects per
+half. A read is then an AND-OR of the entries and the two write ports behind these flops,
+followed by one source multiplexer into the operand registers.
 
-**Complex multiplier.** Five stages: operand registers, four 18 x 18 products (each as two
-half products), signed sums, accumulation and noise load, then rounding shift and
-saturation. A result written to the register file can be read by an operation issued five
-cycles after its producer. An operation marked "accumulate" adds the sum of the operation
-issued in the previous cycle, so a chain of two runs back to back. With A and B the
-operands and M1 = Ar Br, M2 = Ai Bi, M3 = Ar Bi, M4 = Ai Br:
+**Complex multiplier.** Six stages: operand registers, four 18 x 18 products (each as
+three partial products with a 6-bit slice of the second factor), a carry-save signed sum
+of the twelve partial products, accumulation and noise load with the carry-propagate
+addition, the shift, then rounding and saturation. The factors of the four products are
+routed by form before the operand registers. A result written to the register file can be
+read by an operation issued six cycles after its producer. An operation marked
+"accumulate" adds the sum of the operation issued in the previous cycle, so a chain of two
+runs back to back. With A and B the operands and M1 = Ar Br, M2 = Ai Bi, M3 = Ar Bi,
+M4 = Ai Br:
 
 ================ ============================= ==========================================
 form             real part                     imaginary part
@@ -157,43 +163,51 @@ norm             Ar^2 + Ai^2 + Br^2 + Bi^2     same as the real part
 det              Ar Ai - Br^2 - Bi^2           unused
 ================ ============================= ==========================================
 
-**Complex adder.** Operand registers, then the smoothing step of both parts, written two
-cycles after issue.
+**Complex adder.** Operand registers, the difference R - E, then the rounded step added to
+E, written three cycles after issue. The rounding shares the final adder, because
+E + narrow(d, s, 19) equals (2E + d') >> 1 with d' = d >> (s - 1) plus a carry in (d' = 2d
+for s = 0). The adder takes R straight from the multiplier's result register.
 
-**Reciprocal.** Five stages after the multiplier's sum stage (clamp and leading one,
-mantissa, seed and first product, correction, result), so (q, k) is written nine cycles
-after the determinant's issue, q in the real half and k in bits 5 to 0 of the imaginary
-half.
+**Reciprocal.** Seven stages after the multiplier's accumulation stage (clamp and leading
+one, normalizing shift, rounded mantissa and seed, first product, rounded error,
+correction product, result), so (q, k) is written eleven cycles after the determinant's
+issue, q in the real half and k in bits 5 to 0 of the imaginary half.
 
-**Phasors.** One CORDIC step per cycle, X then Y, 33 cycles from the start to the second
-phasor. They are written to registers 0 (X) and 1 (Y).
+**Phasors.** One CORDIC step per cycle, X then Y. The phases are registered at the start,
+and each result is turned into its quadrant in a cycle of its own, so the Y phasor is
+written 36 cycles after the start. They are written to registers 0 (X) and 1 (Y).
 
 Sequence
 ~~~~~~~~
 
 A one-cycle ``eng_start`` arms the engine, and the next ``phase_valid`` starts it: the
 phases, noise_load and smooth_shift are copied in that cycle and ``eng_pass1_busy``
-rises. The phasors take 33 cycles, and pass 1 then issues its first pilot-RAM read two
-cycles after the second phasor. That read is cycle 0 of the update.
+rises. Pass 1 issues its first pilot-RAM read 35 cycles after the start. That read is
+cycle 0 of the update. The Y phasor is written in cycle 1, and the first rotation that
+reads it is issued in cycle 6.
 
 Pass 1 runs bin k from cycle 5k. Bin k uses register set k mod 2 (registers 2 to 5 or 6
 to 9, one per H entry), so it needs 10 registers at any NREG.
 
-====== ==========================================================================
-cycle  event for bin k (5k added)
-====== ==========================================================================
-0, 1   pilot-RAM reads of words k and 64 + k
-4 - 7  rotations of H11, H12, H21, H22 (pilot removal is registered the cycle before)
-7      estimate-RAM read of word k
-9 - 12 smoothing steps, reading the rotated value through the bypass
-18     estimate-RAM write of word k from all four read ports
-====== ==========================================================================
+======= ==========================================================================
+cycle   event for bin k (5k added)
+======= ==========================================================================
+0, 1    pilot-RAM reads of words k and 64 + k
+3 - 6   window sums of H11, H12, H21, H22, then the pilot signs in the next cycle
+5 - 8   rotations of H11, H12, H21, H22, not written to the register file
+9       estimate-RAM read of word k
+11 - 14 smoothing steps, each as its rotation leaves the multiplier
+19      estimate word read from all four read ports and registered
+20      estimate-RAM write of word k
+======= ==========================================================================
 
-The rotations and smoothing steps leave one slot in five free of both units, which the
-estimate write takes, and the RAM reads and write fall in different slots. The last pilot
-read is at cycle 316, and ``eng_pass1_busy`` falls after it.
+The rotations read their phasor through read port 1 in four slots of five, and the
+estimate word takes the fifth. The smoothing steps use no read port, and the RAM reads and
+writes fall in different slots. A register set is written by the smoothing steps from
+cycle 14 and read for the estimate word in cycle 19, before bin k + 2 writes it again in
+cycle 24. The last pilot read is at cycle 316, and ``eng_pass1_busy`` falls after it.
 
-Pass 2 starts at cycle 335 and takes the bins in groups of P = floor(NREG / 3). Slot j of
+Pass 2 starts at cycle 337 and takes the bins in groups of P = floor(NREG / 3). Slot j of
 a group owns registers 3j (G11 and G22, later U11 and U22), 3j + 1 (G12, later U12) and
 3j + 2 (q and k). The group runs seven steps. Within a step the operations of slot 0 are
 issued first, then those of slot 1 and so on, and every operation that reads h reads the
@@ -204,29 +218,29 @@ step operations per bin                       reads            length in cycles
 ==== ======================================= ================ ===================
 1    G11 (norm, into the real half)           h11, h21         P
 2    G22 (norm, into the imaginary half)      h12, h22         P
-3    G12 (chain of two)                       h                max(2P, P + 5)
-4    determinant into the reciprocal          G, G12           max(P, 9)
+3    G12 (chain of two)                       h                max(2P, P + 6)
+4    determinant into the reciprocal          G, G12           max(P, 11)
 5    U11, U22 (A Br with B = q)               G, q             P
-6    U12                                      G12, q           max(P, 4)
+6    U12                                      G12, q           max(P, 5)
 7    W11, W12, W21, W22 (four chains of two)  U, U12, k, h     8P
 ==== ======================================= ================ ===================
 
 The lengths are the issue slots or the result latency of the step's last bin, whichever
-is longer. A group therefore lasts T = 2P + max(2P, P + 5) + max(P, 9) + P + max(P, 4) +
+is longer. A group therefore lasts T = 2P + max(2P, P + 6) + max(P, 11) + P + max(P, 5) +
 8P cycles, and the last group is cut short by its unused slots. Coefficient words leave in
-bin order, each six cycles after the issue of its W22 chain's second operation, and
-``eng_done`` follows the write of bin 63 by one cycle. With C = 335 + (G - 1) T + T7 +
-8 (63 - (G - 1) P) + 13, where G = ceil(64 / P) and T7 is the start of step 7 in a group,
+bin order, each seven cycles after the issue of its W22 chain's second operation, and
+``eng_done`` follows the write of bin 63 by one cycle. With C = 337 + (G - 1) T + T7 +
+8 (63 - (G - 1) P) + 14, where G = ceil(64 / P) and T7 is the start of step 7 in a group,
 ``eng_cycles`` is C + 1:
 
 ===== === ====== ==============
 NREG  P   T      eng_cycles
 ===== === ====== ==============
-12-14 4   66     1,397
-15-17 5   79     1,360
-18-20 6   93     1,348
-21-23 7   107    1,363
-24    8   121    1,309
+12-14 4   70     1,464
+15-17 5   82     1,402
+18-20 6   95     1,373
+21-23 7   109    1,386
+24    8   123    1,328
 ===== === ====== ==============
 
 Every NREG stays well inside the 2,048-cycle budget. From ``phase_valid`` the update ends

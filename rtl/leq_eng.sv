@@ -45,7 +45,7 @@ module leq_eng #(
 
   // SEQUENCER
   logic                phasor_start;
-  logic                phasor_done;
+  logic                phasor_ready;
   logic                last_write;
   logic [15:0]         noise_load;
   logic [2:0]          smooth_shift;
@@ -60,7 +60,7 @@ module leq_eng #(
   logic [5:0]          estimate_addr;
   logic [1:0]          estimate_field_a;
   logic [1:0]          estimate_field_b;
-  logic [AddrBits-1:0] read_addr [4];
+  logic [AddrBits-1:0] read_addr_next [4];
   logic [35:0]         read_data [4];
   logic                mul_valid;
   logic [3:0]          mul_form;
@@ -89,7 +89,7 @@ module leq_eng #(
     .phase_valid        (phase_valid),
     .cfg_noise_load     (cfg.noise_load),
     .cfg_smooth_shift   (cfg.smooth_shift),
-    .phasor_done        (phasor_done),
+    .phasor_ready       (phasor_ready),
     .last_write         (last_write),
     .running            (running),
     .phasor_start       (phasor_start),
@@ -107,7 +107,7 @@ module leq_eng #(
     .estimate_addr      (estimate_addr),
     .estimate_field_a   (estimate_field_a),
     .estimate_field_b   (estimate_field_b),
-    .read_addr          (read_addr),
+    .read_addr_next     (read_addr_next),
     .mul_valid          (mul_valid),
     .mul_form           (mul_form),
     .mul_source_a       (mul_source_a),
@@ -171,12 +171,32 @@ module leq_eng #(
   assign estimate_b = estimate_read_data[36*estimate_field_b +: 36];
 
   // NORMALIZING EXPONENT
-  // e = min(16 - bit length of the largest part, noise limit), stored as e + 1 beside H.
-  logic [16:0] spread;
-  logic [4:0]  length;
-  logic [3:0]  noise_limit;      // e_max + 1
-  logic [3:0]  exponent_code;
-  logic [4:0]  noise_length;
+  // The estimate word and the spread of its parts are registered on their way to the RAM,
+  // and e + 1 = min(leading zeros of the spread, noise limit) is formed behind the register.
+  function automatic logic [4:0] bit_length(input logic [16:0] value);
+    logic [16:0] seen;
+    logic [16:0] first;
+    logic [4:0]  length;
+
+    seen = value;
+    for (int distance = 1; distance < 17; distance = distance * 2) begin
+      seen = seen | (seen >> distance);
+    end
+    first = seen & ~(seen >> 1);
+    length = '0;
+    for (int i = 0; i < 17; i++) begin
+      length = length | (first[i] ? 5'(i + 1) : 5'd0);
+    end
+    return length;
+  endfunction
+
+  logic [16:0]  spread;
+  logic [16:0]  spread_held;
+  logic [143:0] estimate_word;
+  logic [4:0]   noise_length;
+  logic [3:0]   noise_limit;      // e_max + 1
+  logic [4:0]   leading_zeros;
+  logic [3:0]   exponent_code;
 
   always_comb begin
     spread = '0;
@@ -189,50 +209,48 @@ module leq_eng #(
     end
   end
 
-  always_comb begin
-    length = '0;
-    for (int i = 0; i < 17; i++) begin
-      if (spread[i]) begin
-        length = 5'(i + 1);
-      end
-    end
+  assign noise_length = bit_length({1'b0, noise_load});
+
+  always_ff @(posedge gated_clk) begin
+    spread_held <= spread;
+    estimate_word <= {read_data[3], read_data[2], read_data[1], read_data[0]};
+    noise_limit <= (noise_length <= 5'd9) ? 4'd9 : 4'((5'd27 - noise_length) >> 1);
   end
 
-  always_comb begin
-    noise_length = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (noise_load[i]) begin
-        noise_length = 5'(i + 1);
-      end
-    end
-  end
+  assign leading_zeros = 5'd17 - bit_length(spread_held);
+  assign exponent_code = (leading_zeros < {1'b0, noise_limit}) ? leading_zeros[3:0] : noise_limit;
 
-  assign noise_limit = (noise_length <= 5'd9) ? 4'd9 : 4'((5'd27 - noise_length) >> 1);
-  assign exponent_code = (5'd17 - length < {1'b0, noise_limit}) ? 4'(5'd17 - length) : noise_limit;
-
-  assign estimate_write_data = {108'd0, exponent_code, read_data[3], read_data[2], read_data[1], read_data[0]};
+  assign estimate_write_data = {108'd0, exponent_code, estimate_word};
 
   // REGISTER FILE
   logic [1:0]          write1_en;
   logic [AddrBits-1:0] write1_addr;
   logic [35:0]         write1_data;
+  logic [1:0]          write1_en_next;
+  logic [AddrBits-1:0] write1_addr_next;
   logic [1:0]          result_write_en;
   logic [AddrBits-1:0] result_addr;
   logic [35:0]         result_data;
+  logic [1:0]          result_write_en_next;
+  logic [AddrBits-1:0] result_addr_next;
 
   leq_eng_regfile #(
     .NumRegs  (NumRegs),
     .AddrBits (AddrBits)
   ) u_regfile (
-    .clk         (gated_clk),
-    .write0_en   (result_write_en),
-    .write0_addr (result_addr),
-    .write0_data (result_data),
-    .write1_en   (write1_en),
-    .write1_addr (write1_addr),
-    .write1_data (write1_data),
-    .read_addr   (read_addr),
-    .read_data   (read_data)
+    .clk              (gated_clk),
+    .write0_en        (result_write_en),
+    .write0_addr      (result_addr),
+    .write0_data      (result_data),
+    .write1_en        (write1_en),
+    .write1_addr      (write1_addr),
+    .write1_data      (write1_data),
+    .write0_en_next   (result_write_en_next),
+    .write0_addr_next (result_addr_next),
+    .write1_en_next   (write1_en_next),
+    .write1_addr_next (write1_addr_next),
+    .read_addr_next   (read_addr_next),
+    .read_data        (read_data)
   );
 
   // MULTIPLIER
@@ -258,89 +276,103 @@ module leq_eng #(
   leq_eng_cmul #(
     .AddrBits (AddrBits)
   ) u_cmul (
-    .clk                (gated_clk),
-    .core_rst           (core_rst),
-    .issue_valid        (mul_valid),
-    .issue_form         (mul_form),
-    .issue_a            (operand_a),
-    .issue_b            (operand_b),
-    .issue_accumulate   (mul_accumulate),
-    .issue_load         (mul_load),
-    .issue_shift        (mul_shift),
-    .issue_half         (mul_half),
-    .issue_exponent     (estimate_read_data[147:144]),
-    .issue_det_exponent (read_data[1][23:18]),
-    .issue_det          (mul_det),
-    .issue_write_en     (mul_write_en),
-    .issue_write_addr   (mul_write_addr),
-    .issue_coef         (mul_coef),
-    .issue_field        (mul_field),
-    .issue_bin          (mul_bin),
-    .noise_load         (noise_load),
-    .result_data        (result_data),
-    .result_write_en    (result_write_en),
-    .result_addr        (result_addr),
-    .result_coef        (result_coef),
-    .result_field       (result_field),
-    .result_bin         (result_bin),
-    .det_valid          (det_valid),
-    .det_value          (det_value),
-    .det_addr           (det_addr)
+    .clk                  (gated_clk),
+    .core_rst             (core_rst),
+    .issue_valid          (mul_valid),
+    .issue_form           (mul_form),
+    .issue_a              (operand_a),
+    .issue_b              (operand_b),
+    .issue_accumulate     (mul_accumulate),
+    .issue_load           (mul_load),
+    .issue_shift          (mul_shift),
+    .issue_half           (mul_half),
+    .issue_exponent       (estimate_read_data[147:144]),
+    .issue_det_exponent   (read_data[1][23:18]),
+    .issue_det            (mul_det),
+    .issue_write_en       (mul_write_en),
+    .issue_write_addr     (mul_write_addr),
+    .issue_coef           (mul_coef),
+    .issue_field          (mul_field),
+    .issue_bin            (mul_bin),
+    .noise_load           (noise_load),
+    .result_data          (result_data),
+    .result_write_en      (result_write_en),
+    .result_addr          (result_addr),
+    .result_coef          (result_coef),
+    .result_field         (result_field),
+    .result_bin           (result_bin),
+    .result_write_en_next (result_write_en_next),
+    .result_addr_next     (result_addr_next),
+    .det_valid            (det_valid),
+    .det_value            (det_value),
+    .det_addr             (det_addr)
   );
 
   // RECIPROCAL
   logic                reciprocal_valid;
   logic [35:0]         reciprocal_data;
   logic [AddrBits-1:0] reciprocal_addr;
+  logic                reciprocal_valid_next;
+  logic [AddrBits-1:0] reciprocal_addr_next;
 
   leq_eng_recip #(
     .AddrBits (AddrBits)
   ) u_recip (
-    .clk          (gated_clk),
-    .core_rst     (core_rst),
-    .det_valid    (det_valid),
-    .det_value    (det_value),
-    .det_addr     (det_addr),
-    .result_valid (reciprocal_valid),
-    .result_data  (reciprocal_data),
-    .result_addr  (reciprocal_addr)
+    .clk               (gated_clk),
+    .core_rst          (core_rst),
+    .det_valid         (det_valid),
+    .det_value         (det_value),
+    .det_addr          (det_addr),
+    .result_valid      (reciprocal_valid),
+    .result_data       (reciprocal_data),
+    .result_addr       (reciprocal_addr),
+    .result_valid_next (reciprocal_valid_next),
+    .result_addr_next  (reciprocal_addr_next)
   );
 
   // SMOOTHING ADDER
   logic                smooth_valid;
   logic [35:0]         smooth_data;
   logic [AddrBits-1:0] smooth_addr;
+  logic                smooth_valid_next;
+  logic [AddrBits-1:0] smooth_addr_next;
 
   leq_eng_cadd #(
     .AddrBits (AddrBits)
   ) u_cadd (
-    .clk          (gated_clk),
-    .core_rst     (core_rst),
-    .issue_valid  (add_valid),
-    .issue_new    (read_data[2]),
-    .issue_old    (first_update ? 36'd0 : estimate_b),
-    .issue_shift  (first_update ? 3'd0 : smooth_shift),
-    .issue_addr   (add_addr),
-    .result_valid (smooth_valid),
-    .result_data  (smooth_data),
-    .result_addr  (smooth_addr)
+    .clk               (gated_clk),
+    .core_rst          (core_rst),
+    .issue_valid       (add_valid),
+    .issue_new         (result_data),
+    .issue_old         (first_update ? 36'd0 : estimate_b),
+    .issue_shift       (first_update ? 3'd0 : smooth_shift),
+    .issue_addr        (add_addr),
+    .result_valid      (smooth_valid),
+    .result_data       (smooth_data),
+    .result_addr       (smooth_addr),
+    .result_valid_next (smooth_valid_next),
+    .result_addr_next  (smooth_addr_next)
   );
 
   // PHASORS
   logic        phasor_valid;
   logic        phasor_column;
   logic [35:0] phasor_data;
+  logic        phasor_valid_next;
+  logic        phasor_column_next;
 
   leq_eng_phasor u_phasor (
-    .clk           (gated_clk),
-    .core_rst      (core_rst),
-    .start         (phasor_start),
-    .phase_x       (phase_x),
-    .phase_y       (phase_y),
-    .result_valid  (phasor_valid),
-    .result_column (phasor_column),
-    .result_data   (phasor_data),
-    .done          (phasor_done)
+    .clk                (gated_clk),
+    .core_rst           (core_rst),
+    .start              (phasor_start),
+    .phase_x            (phase_x),
+    .phase_y            (phase_y),
+    .result_valid       (phasor_valid),
+    .result_column      (phasor_column),
+    .result_data        (phasor_data),
+    .result_valid_next  (phasor_valid_next),
+    .result_column_next (phasor_column_next),
+    .ready              (phasor_ready)
   );
 
   // SECOND WRITE PORT
@@ -364,10 +396,27 @@ module leq_eng #(
     end
   end
 
+  always_comb begin
+    write1_en_next = {2{smooth_valid_next || reciprocal_valid_next || phasor_valid_next}};
+    write1_addr_next = smooth_addr_next;
+    if (reciprocal_valid_next) begin
+      write1_addr_next = reciprocal_addr_next;
+    end
+    if (phasor_valid_next) begin
+      write1_addr_next = AddrBits'(phasor_column_next);
+    end
+  end
+
   // COEFFICIENT WRITE
   always_ff @(posedge gated_clk) begin
     if (result_coef) begin
-      coef_write_data[32*result_field +: 32] <= {result_data[33:18], result_data[15:0]};
+      // One explicit slice a field: Yosys reads the indexed part-select write as field 0 alone.
+      case (result_field)
+        2'd0: coef_write_data[31:0] <= {result_data[33:18], result_data[15:0]};
+        2'd1: coef_write_data[63:32] <= {result_data[33:18], result_data[15:0]};
+        2'd2: coef_write_data[95:64] <= {result_data[33:18], result_data[15:0]};
+        default: coef_write_data[127:96] <= {result_data[33:18], result_data[15:0]};
+      endcase
       coef_write_bin <= result_bin;
     end
   end

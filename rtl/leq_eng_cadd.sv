@@ -13,10 +13,12 @@ module leq_eng_cadd #(
 
   output logic                result_valid,
   output logic [35:0]         result_data,
-  output logic [AddrBits-1:0] result_addr
+  output logic [AddrBits-1:0] result_addr,
+  output logic                result_valid_next,
+  output logic [AddrBits-1:0] result_addr_next
 );
 
-  logic                valid;
+  logic [1:0]          valid;
   logic [35:0]         fresh;
   logic [35:0]         old;
   logic [2:0]          shift;
@@ -30,35 +32,51 @@ module leq_eng_cadd #(
     addr <= issue_addr;
   end
 
-  // STEP TOWARDS THE NEW VALUE
-  // The result lies between old and new, so it needs no saturation.
-  function automatic logic [17:0] step(input logic signed [17:0] old_part,
-                                       input logic signed [17:0] new_part,
-                                       input logic [2:0] amount);
-    logic signed [18:0] difference;
-    logic signed [18:0] moved;
-
-    difference = 19'(new_part) - 19'(old_part);
-    if (amount == 3'd0) begin
-      moved = difference;
-    end else begin
-      moved = ((difference >>> (amount - 3'd1)) + 19'sd1) >>> 1;
-    end
-    return 18'(19'(old_part) + moved);
-  endfunction
+  // DIFFERENCE
+  logic [18:0]         difference_re;
+  logic [18:0]         difference_im;
+  logic [35:0]         old1;
+  logic [2:0]          shift1;
+  logic [AddrBits-1:0] addr1;
 
   always_ff @(posedge clk) begin
-    result_data <= {step(old[35:18], fresh[35:18], shift), step(old[17:0], fresh[17:0], shift)};
-    result_addr <= addr;
+    difference_re <= 19'($signed(fresh[17:0])) - 19'($signed(old[17:0]));
+    difference_im <= 19'($signed(fresh[35:18])) - 19'($signed(old[35:18]));
+    old1 <= old;
+    shift1 <= shift;
+    addr1 <= addr;
+  end
+
+  // STEP TOWARDS THE NEW VALUE
+  // old + round(d >> s) is (2 old + d') >> 1 with d' = d >> (s - 1) and a carry in, so the
+  // rounding shares the adder. A shift of 0 uses d' = 2 d. The result lies between old and
+  // new, so it needs no saturation.
+  function automatic logic [17:0] step(input logic signed [17:0] old_part,
+                                       input logic signed [18:0] difference,
+                                       input logic [2:0] amount);
+    logic signed [20:0] scaled;
+    logic signed [20:0] total;
+
+    scaled = (amount == 3'd0) ? 21'(difference) <<< 1 : 21'(difference >>> (amount - 3'd1));
+    total = (21'(old_part) <<< 1) + scaled + 21'sd1;
+    return 18'(total >>> 1);
+  endfunction
+
+  assign result_valid_next = valid[1];
+  assign result_addr_next = addr1;
+
+  always_ff @(posedge clk) begin
+    result_data <= {step(old1[35:18], difference_im, shift1), step(old1[17:0], difference_re, shift1)};
+    result_addr <= addr1;
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      valid <= 1'b0;
+      valid <= '0;
       result_valid <= 1'b0;
     end else begin
-      valid <= issue_valid;
-      result_valid <= valid;
+      valid <= {valid[0], issue_valid};
+      result_valid <= valid[1];
     end
   end
 

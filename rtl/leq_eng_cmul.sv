@@ -1,4 +1,4 @@
-// Engine complex multiplier: four real products a cycle, five stages from operands to result.
+// Engine complex multiplier: four real products a cycle, six stages from operands to result.
 module leq_eng_cmul #(
   parameter int AddrBits = 4
 ) (
@@ -31,6 +31,8 @@ module leq_eng_cmul #(
   output logic                result_coef,
   output logic [1:0]          result_field,
   output logic [5:0]          result_bin,
+  output logic [1:0]          result_write_en_next,
+  output logic [AddrBits-1:0] result_addr_next,
 
   // DETERMINANT
   output logic                det_valid,
@@ -66,26 +68,49 @@ module leq_eng_cmul #(
   tag_t       tag1;
   tag_t       tag2;
   tag_t       tag3;
-  logic [3:0] valid;                  // per stage 0 to 3
+  tag_t       tag4;
+  logic [4:0] valid;                  // per stage 0 to 4
   logic [3:0] form0;
-  logic [3:0] form1;
   logic [2:0] accumulate;             // per stage 0 to 2
   logic [2:0] load;
   logic [5:0] shift1;
   logic [5:0] shift2;
   logic [5:0] shift3;
 
-  logic [35:0] a;
-  logic [35:0] b;
+  logic [17:0] x [4];
+  logic [17:0] y [4];
   logic [1:0]  shift_mode;
   logic        half;
   logic [3:0]  exponent;
   logic [5:0]  det_exponent;
 
+  // OPERAND ROUTING
+  // The factors of the four products are routed before the operand registers, to keep the
+  // form decode and its fanout out of the product stage.
+  logic        issue_norm;
+  logic        issue_det_form;
+  logic [17:0] issue_ar;
+  logic [17:0] issue_ai;
+  logic [17:0] issue_br;
+  logic [17:0] issue_bi;
+
+  assign issue_norm = (issue_form == FormNorm);
+  assign issue_det_form = (issue_form == FormDet);
+  assign issue_ar = issue_a[17:0];
+  assign issue_ai = issue_a[35:18];
+  assign issue_br = issue_b[17:0];
+  assign issue_bi = issue_b[35:18];
+
   // OPERAND REGISTERS
   always_ff @(posedge clk) begin
-    a <= issue_a;
-    b <= issue_b;
+    x[0] <= issue_ar;
+    y[0] <= issue_norm ? issue_ar : issue_det_form ? issue_ai : issue_br;
+    x[1] <= issue_ai;
+    y[1] <= issue_norm ? issue_ai : issue_bi;
+    x[2] <= (issue_norm || issue_det_form) ? issue_bi : issue_ar;
+    y[2] <= issue_bi;
+    x[3] <= (issue_norm || issue_det_form) ? issue_br : issue_ai;
+    y[3] <= issue_br;
     shift_mode <= issue_shift;
     half <= issue_half;
     exponent <= issue_exponent;
@@ -105,49 +130,17 @@ module leq_eng_cmul #(
     if (core_rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[2:0], issue_valid};
+      valid <= {valid[3:0], issue_valid};
     end
   end
 
-  // STAGE 1: ROUTING AND HALF PRODUCTS
-  logic signed [17:0] ar;
-  logic signed [17:0] ai;
-  logic signed [17:0] br;
-  logic signed [17:0] bi;
-  logic signed [17:0] x [4];
-  logic signed [17:0] y [4];
-  logic signed [27:0] low [4];
-  logic signed [26:0] high [4];
+  // STAGE 1: PARTIAL PRODUCTS
+  logic signed [24:0] low [4];       // x times bits 5 to 0 of y
+  logic signed [24:0] middle [4];    // bits 11 to 6
+  logic signed [23:0] high [4];      // bits 17 to 12, signed
   logic        [5:0]  gram_shift;
   logic signed [6:0]  out_shift;
   logic        [5:0]  shift;
-
-  assign ar = a[17:0];
-  assign ai = a[35:18];
-  assign br = b[17:0];
-  assign bi = b[35:18];
-
-  always_comb begin
-    x[0] = ar;
-    y[0] = br;
-    x[1] = ai;
-    y[1] = bi;
-    x[2] = ar;
-    y[2] = bi;
-    x[3] = ai;
-    y[3] = br;
-    if (form0 == FormNorm) begin
-      y[0] = ar;
-      y[1] = ai;
-      x[2] = bi;
-      x[3] = br;
-    end
-    if (form0 == FormDet) begin
-      y[0] = ai;
-      x[2] = bi;
-      x[3] = br;
-    end
-  end
 
   assign gram_shift = 6'd19 - {1'b0, exponent, 1'b0};
   assign out_shift = $signed({1'b0, det_exponent}) - 7'sd5 - $signed({2'b00, exponent, 1'b0});
@@ -161,30 +154,16 @@ module leq_eng_cmul #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      low[k] <= x[k] * $signed({1'b0, y[k][8:0]});
-      high[k] <= x[k] * $signed(y[k][17:9]);
-    end
-    form1 <= form0;
-    accumulate[1] <= accumulate[0];
-    load[1] <= load[0];
-    tag1 <= tag0;
-    shift1 <= shift;
-  end
-
-  // STAGE 2: PRODUCT SUMS
   // Every form is a signed sum of the four products, so one adder tree per half serves all.
-  logic [1:0]         weight_real [4];   // 00 unused, 01 added, 11 subtracted
-  logic [1:0]         weight_imag [4];
-  logic signed [37:0] product [4];
-  logic signed [37:0] partial_real;
-  logic signed [37:0] partial_imag;
+  logic [1:0] weight_real [4];        // 00 unused, 01 added, 11 subtracted
+  logic [1:0] weight_imag [4];
+  logic [1:0] weight_real1 [4];
+  logic [1:0] weight_imag1 [4];
 
   always_comb begin
     weight_real = '{2'b01, 2'b11, 2'b00, 2'b00};
     weight_imag = '{2'b00, 2'b00, 2'b01, 2'b01};
-    case (form1)
+    case (form0)
       FormMulConj: begin
         weight_real = '{2'b01, 2'b01, 2'b00, 2'b00};
         weight_imag = '{2'b00, 2'b00, 2'b11, 2'b01};
@@ -222,25 +201,67 @@ module leq_eng_cmul #(
     endcase
   end
 
-  function automatic logic signed [37:0] weighted_sum(input logic signed [37:0] terms [4],
-                                                      input logic [1:0] weights [4]);
-    logic signed [37:0] total;
-    total = '0;
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      total = total + ((weights[k][0] ? terms[k] : 38'sd0) ^ {38{weights[k][1]}}) + 38'(weights[k][1]);
+      low[k] <= $signed(x[k]) * $signed({1'b0, y[k][5:0]});
+      middle[k] <= $signed(x[k]) * $signed({1'b0, y[k][11:6]});
+      high[k] <= $signed(x[k]) * $signed(y[k][17:12]);
     end
-    return total;
-  endfunction
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      product[k] = (38'(high[k]) <<< 9) + 38'(low[k]);
-    end
+    weight_real1 <= weight_real;
+    weight_imag1 <= weight_imag;
+    accumulate[1] <= accumulate[0];
+    load[1] <= load[0];
+    tag1 <= tag0;
+    shift1 <= shift;
   end
 
+  // STAGE 2: CARRY-SAVE SUM OF THE PARTIAL PRODUCTS
+  // A subtracted product enters as the complement of its three parts, and the three missing
+  // ones per product come back in a correction term.
+  function automatic logic [75:0] compress(input logic [37:0] first, input logic [37:0] second,
+                                           input logic [37:0] third);
+    logic [36:0] carry;
+    carry = (first[36:0] & second[36:0]) | (first[36:0] & third[36:0]) | (second[36:0] & third[36:0]);
+    return {carry, 1'b0, first ^ second ^ third};
+  endfunction
+
+  function automatic logic [75:0] weighted_sum(input logic signed [24:0] lows [4],
+                                               input logic signed [24:0] middles [4],
+                                               input logic signed [23:0] highs [4],
+                                               input logic [1:0] weights [4]);
+    logic [37:0] terms [13];
+    logic [75:0] level [11];
+    logic [3:0]  missing;
+
+    missing = '0;
+    for (int k = 0; k < 4; k++) begin
+      terms[3*k] = (weights[k][0] ? 38'(lows[k]) : 38'd0) ^ {38{weights[k][1]}};
+      terms[3*k+1] = (weights[k][0] ? (38'(middles[k]) << 6) : 38'd0) ^ {38{weights[k][1]}};
+      terms[3*k+2] = (weights[k][0] ? (38'(highs[k]) << 12) : 38'd0) ^ {38{weights[k][1]}};
+      missing = missing + (weights[k][1] ? 4'd3 : 4'd0);
+    end
+    terms[12] = {34'd0, missing};
+
+    level[0] = compress(terms[0], terms[1], terms[2]);
+    level[1] = compress(terms[3], terms[4], terms[5]);
+    level[2] = compress(terms[6], terms[7], terms[8]);
+    level[3] = compress(terms[9], terms[10], terms[11]);
+    level[4] = compress(level[0][37:0], level[0][75:38], level[1][37:0]);
+    level[5] = compress(level[1][75:38], level[2][37:0], level[2][75:38]);
+    level[6] = compress(level[3][37:0], level[3][75:38], terms[12]);
+    level[7] = compress(level[4][37:0], level[4][75:38], level[5][37:0]);
+    level[8] = compress(level[5][75:38], level[6][37:0], level[6][75:38]);
+    level[9] = compress(level[7][37:0], level[7][75:38], level[8][37:0]);
+    level[10] = compress(level[9][37:0], level[9][75:38], level[8][75:38]);
+    return level[10];
+  endfunction
+
+  logic [75:0] partial_real;          // {carry, sum}
+  logic [75:0] partial_imag;
+
   always_ff @(posedge clk) begin
-    partial_real <= weighted_sum(product, weight_real);
-    partial_imag <= weighted_sum(product, weight_imag);
+    partial_real <= weighted_sum(low, middle, high, weight_real1);
+    partial_imag <= weighted_sum(low, middle, high, weight_imag1);
     accumulate[2] <= accumulate[1];
     load[2] <= load[1];
     tag2 <= tag1;
@@ -250,18 +271,21 @@ module leq_eng_cmul #(
   // STAGE 3: ACCUMULATE AND NOISE LOAD
   logic signed [37:0] total_real;
   logic signed [37:0] total_imag;
-  logic signed [37:0] load_term;
+  logic        [37:0] load_term;
+  logic        [75:0] merged_real;
+  logic        [75:0] merged_imag;
+  logic        [75:0] loaded_real;
+  logic        [75:0] loaded_imag;
 
-  assign load_term = load[2] ? $signed({14'd0, noise_load, 8'd0}) : '0;
+  assign load_term = load[2] ? {14'd0, noise_load, 8'd0} : '0;
+  assign merged_real = compress(partial_real[37:0], partial_real[75:38], accumulate[2] ? total_real : '0);
+  assign merged_imag = compress(partial_imag[37:0], partial_imag[75:38], accumulate[2] ? total_imag : '0);
+  assign loaded_real = compress(merged_real[37:0], merged_real[75:38], load_term);
+  assign loaded_imag = compress(merged_imag[37:0], merged_imag[75:38], load_term);
 
   always_ff @(posedge clk) begin
-    if (accumulate[2]) begin
-      total_real <= partial_real + total_real + load_term;
-      total_imag <= partial_imag + total_imag + load_term;
-    end else begin
-      total_real <= partial_real + load_term;
-      total_imag <= partial_imag + load_term;
-    end
+    total_real <= loaded_real[37:0] + loaded_real[75:38];
+    total_imag <= loaded_imag[37:0] + loaded_imag[75:38];
     tag3 <= tag2;
     shift3 <= shift2;
   end
@@ -270,29 +294,40 @@ module leq_eng_cmul #(
   assign det_value = total_real;
   assign det_addr = tag3.write_addr;
 
-  // STAGE 4: ROUND, SHIFT AND SATURATE
+  // STAGE 4: SHIFT
   // Shifting twice the value and halving after the increment rounds half up at every
   // shift, zero included.
-  function automatic logic [17:0] narrow(input logic signed [37:0] value, input logic [5:0] amount,
-                                         input logic coef);
-    logic signed [39:0] shifted;
-    logic               overflow;
-
-    shifted = (((40'(value) <<< 1) >>> amount) + 40'sd1) >>> 1;
-    if (coef) begin
-      overflow = (shifted[39:15] != {25{shifted[39]}});
-      return overflow ? {{3{shifted[39]}}, {15{!shifted[39]}}} : shifted[17:0];
-    end
-    overflow = (shifted[39:17] != {23{shifted[39]}});
-    return overflow ? {shifted[39], {17{!shifted[39]}}} : shifted[17:0];
-  endfunction
+  logic signed [39:0] shifted_real;
+  logic signed [39:0] shifted_imag;
 
   always_ff @(posedge clk) begin
-    result_data <= {narrow(total_imag, shift3, tag3.coef),
-                    narrow(total_real, shift3, tag3.coef)};
-    result_addr <= tag3.write_addr;
-    result_field <= tag3.field;
-    result_bin <= tag3.bin;
+    shifted_real <= (40'(total_real) <<< 1) >>> shift3;
+    shifted_imag <= (40'(total_imag) <<< 1) >>> shift3;
+    tag4 <= tag3;
+  end
+
+  // STAGE 5: ROUND AND SATURATE
+  function automatic logic [17:0] narrow(input logic signed [39:0] shifted_value, input logic coef);
+    logic signed [39:0] rounded;
+    logic               overflow;
+
+    rounded = (shifted_value + 40'sd1) >>> 1;
+    if (coef) begin
+      overflow = (rounded[39:15] != {25{rounded[39]}});
+      return overflow ? {{3{rounded[39]}}, {15{!rounded[39]}}} : rounded[17:0];
+    end
+    overflow = (rounded[39:17] != {23{rounded[39]}});
+    return overflow ? {rounded[39], {17{!rounded[39]}}} : rounded[17:0];
+  endfunction
+
+  assign result_write_en_next = valid[4] && !tag4.det && !tag4.coef ? tag4.write_en : 2'b00;
+  assign result_addr_next = tag4.write_addr;
+
+  always_ff @(posedge clk) begin
+    result_data <= {narrow(shifted_imag, tag4.coef), narrow(shifted_real, tag4.coef)};
+    result_addr <= tag4.write_addr;
+    result_field <= tag4.field;
+    result_bin <= tag4.bin;
   end
 
   always_ff @(posedge clk) begin
@@ -300,8 +335,8 @@ module leq_eng_cmul #(
       result_write_en <= '0;
       result_coef <= 1'b0;
     end else begin
-      result_write_en <= valid[3] && !tag3.det && !tag3.coef ? tag3.write_en : 2'b00;
-      result_coef <= valid[3] && tag3.coef;
+      result_write_en <= result_write_en_next;
+      result_coef <= valid[4] && tag4.coef;
     end
   end
 

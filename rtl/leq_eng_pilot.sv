@@ -6,7 +6,7 @@ module leq_eng_pilot (
   input  logic [63:0] read_data,      // pilot RAM read data
   input  logic        capture_a,      // read_data holds window a of the next bin
   input  logic        capture_pair,   // read_data holds window b of the next bin
-  input  logic [1:0]  select,         // for the next cycle: 0 H11, 1 H12, 2 H21, 3 H22
+  input  logic [1:0]  select,         // two cycles ahead: 0 H11, 1 H12, 2 H21, 3 H22
 
   output logic [35:0] estimate        // 2048 H, {im, re}
 );
@@ -51,31 +51,32 @@ module leq_eng_pilot (
   logic signed [14:0] combined_im;
   logic               negate_re;
   logic               negate_im;
-  logic signed [16:0] estimate_re;
-  logic signed [16:0] estimate_im;
 
   assign word_a = select[1] ? window_a[55:28] : window_a[27:0];
   assign word_b = select[1] ? window_b[55:28] : window_b[27:0];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (select[0]) begin
-      combined_re = 15'($signed(word_a[13:0])) - 15'($signed(word_b[13:0]));
-      combined_im = 15'($signed(word_a[27:14])) - 15'($signed(word_b[27:14]));
+      combined_re <= 15'($signed(word_a[13:0])) - 15'($signed(word_b[13:0]));
+      combined_im <= 15'($signed(word_a[27:14])) - 15'($signed(word_b[27:14]));
     end else begin
-      combined_re = 15'($signed(word_a[13:0])) + 15'($signed(word_b[13:0]));
-      combined_im = 15'($signed(word_a[27:14])) + 15'($signed(word_b[27:14]));
+      combined_re <= 15'($signed(word_a[13:0])) + 15'($signed(word_b[13:0]));
+      combined_im <= 15'($signed(word_a[27:14])) + 15'($signed(word_b[27:14]));
     end
+    negate_re <= select[0] ? signs[2] : signs[0];
+    negate_im <= select[0] ? signs[3] : signs[1];
   end
 
   // MULTIPLY BY THE CONJUGATE SIGN
-  // (re + j im)(s_i - j s_q) = (s_i re + s_q im) + j (s_i im - s_q re)
-  assign negate_re = select[0] ? signs[2] : signs[0];
-  assign negate_im = select[0] ? signs[3] : signs[1];
+  // (re + j im)(s_i - j s_q) = (s_i re + s_q im) + j (s_i im - s_q re), each negation as a
+  // complement with its one added in the same sum
+  logic signed [16:0] estimate_re;
+  logic signed [16:0] estimate_im;
 
-  assign estimate_re = (negate_re ? -17'(combined_re) : 17'(combined_re))
-                     + (negate_im ? -17'(combined_im) : 17'(combined_im));
-  assign estimate_im = (negate_re ? -17'(combined_im) : 17'(combined_im))
-                     - (negate_im ? -17'(combined_re) : 17'(combined_re));
+  assign estimate_re = (17'(combined_re) ^ {17{negate_re}}) + (17'(combined_im) ^ {17{negate_im}})
+                     + 17'(negate_re) + 17'(negate_im);
+  assign estimate_im = (17'(combined_im) ^ {17{negate_re}}) + (17'(combined_re) ^ {17{!negate_im}})
+                     + 17'(negate_re) + 17'(!negate_im);
 
   always_ff @(posedge clk) begin
     estimate <= {18'(estimate_im), 18'(estimate_re)};

@@ -1,4 +1,4 @@
-// Engine reciprocal: normalized determinant, seed table and one Newton step, five stages.
+// Engine reciprocal: normalized determinant, seed table and one Newton step, seven stages.
 module leq_eng_recip #(
   parameter int AddrBits = 4
 ) (
@@ -11,8 +11,12 @@ module leq_eng_recip #(
 
   output logic                result_valid,
   output logic [35:0]         result_data,    // {exponent k, mantissa q}
-  output logic [AddrBits-1:0] result_addr
+  output logic [AddrBits-1:0] result_addr,
+  output logic                result_valid_next,
+  output logic [AddrBits-1:0] result_addr_next
 );
+
+  localparam int Stages = 7;
 
   // SEED TABLE
   typedef logic [9:0] seed_table_t [128];
@@ -29,97 +33,132 @@ module leq_eng_recip #(
 
   localparam seed_table_t Seeds = seed_table();
 
-  logic [4:0]          valid;
-  logic [AddrBits-1:0] addr [5];
+  logic [Stages-1:0]   valid;
+  logic [AddrBits-1:0] addr [Stages];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[3:0], det_valid};
+      valid <= {valid[Stages-2:0], det_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     addr[0] <= det_addr;
-    for (int s = 1; s < 5; s++) begin
+    for (int s = 1; s < Stages; s++) begin
       addr[s] <= addr[s-1];
     end
   end
 
   // STAGE 1: CLAMP AND LEADING ONE
-  logic [36:0] clamped;
-  logic [5:0]  leading;
+  // Prefix OR from the top, then the one-hot leading bit encoded, all in log depth.
+  function automatic logic [5:0] leading_one(input logic [36:0] value);
+    logic [36:0] seen;
+    logic [36:0] first;
+    logic [5:0]  position;
+
+    seen = value;
+    for (int distance = 1; distance < 37; distance = distance * 2) begin
+      seen = seen | (seen >> distance);
+    end
+    first = seen & ~(seen >> 1);
+    position = '0;
+    for (int i = 0; i < 37; i++) begin
+      position = position | (first[i] ? 6'(i) : 6'd0);
+    end
+    return position;
+  endfunction
+
+  logic        clamp;
   logic [36:0] magnitude1;
   logic [5:0]  exponent1;
 
-  assign clamped = ($signed(det_value) < 38'sd1) ? 37'd1 : det_value[36:0];
-
-  always_comb begin
-    leading = '0;
-    for (int i = 0; i < 37; i++) begin
-      if (clamped[i]) begin
-        leading = 6'(i);
-      end
-    end
-  end
+  assign clamp = det_value[37] || (det_value == '0);
 
   always_ff @(posedge clk) begin
-    magnitude1 <= clamped;
-    exponent1 <= leading;
+    magnitude1 <= clamp ? 37'd1 : det_value[36:0];
+    exponent1 <= clamp ? 6'd0 : leading_one(det_value[36:0]);
   end
 
-  // STAGE 2: MANTISSA
+  // STAGE 2: NORMALIZING SHIFT
   logic [36:0] normalized;
-  logic [18:0] rounded;
-  logic [17:0] mantissa2;
+  logic [18:0] top2;
   logic [5:0]  exponent2;
 
   assign normalized = magnitude1 << (6'd36 - exponent1);
-  assign rounded = 19'(normalized[36:18]) + 19'd1;
 
   always_ff @(posedge clk) begin
-    mantissa2 <= (rounded[18:1] == 18'd0) ? 18'h3FFFF : rounded[18:1];
+    top2 <= normalized[36:18];
     exponent2 <= exponent1;
   end
 
-  // STAGE 3: SEED AND FIRST PRODUCT
+  // STAGE 3: ROUNDED MANTISSA AND SEED
+  logic [18:0] rounded;
+  logic [17:0] mantissa;
+  logic [17:0] mantissa3;
   logic [9:0]  seed3;
-  logic [27:0] product3;
   logic [5:0]  exponent3;
 
+  assign rounded = top2 + 19'd1;
+  assign mantissa = (rounded[18:1] == 18'd0) ? 18'h3FFFF : rounded[18:1];
+
   always_ff @(posedge clk) begin
-    seed3 <= Seeds[mantissa2[16:10]];
-    product3 <= 28'(mantissa2 * Seeds[mantissa2[16:10]]);
+    mantissa3 <= mantissa;
+    seed3 <= Seeds[mantissa[16:10]];
     exponent3 <= exponent2;
   end
 
-  // STAGE 4: ERROR AND CORRECTION PRODUCT
-  logic signed [28:0] error;
-  logic signed [11:0] error_rounded;
-  logic signed [21:0] correction4;
-  logic        [9:0]  seed4;
-  logic        [5:0]  exponent4;
-
-  assign error = 29'sd134217728 - $signed({1'b0, product3});
-  assign error_rounded = 12'((error + 29'sd256) >>> 9);
+  // STAGE 4: FIRST PRODUCT
+  logic [27:0] product4;
+  logic [9:0]  seed4;
+  logic [5:0]  exponent4;
 
   always_ff @(posedge clk) begin
-    correction4 <= $signed({1'b0, seed3}) * error_rounded;
+    product4 <= 28'(mantissa3 * seed3);
     seed4 <= seed3;
     exponent4 <= exponent3;
   end
 
-  // STAGE 5: MANTISSA OF THE RECIPROCAL
-  logic signed [17:0] sum;
+  // STAGE 5: ROUNDED ERROR
+  // 2^27 - m y and the rounding constant 2^8 in one subtraction from 2^27 + 2^8
+  logic signed [28:0] error;
+  logic signed [11:0] error5;
+  logic        [9:0]  seed5;
+  logic        [5:0]  exponent5;
 
-  assign sum = $signed({1'b0, seed4, 7'd0}) + 18'(($signed(correction4) + 22'sd1024) >>> 11);
+  assign error = 29'sd134217984 - $signed({1'b0, product4});
 
   always_ff @(posedge clk) begin
-    result_data <= {12'd0, exponent4, sum[17] ? 18'h1FFFF : sum};
+    error5 <= 12'(error >>> 9);
+    seed5 <= seed4;
+    exponent5 <= exponent4;
   end
 
-  assign result_valid = valid[4];
-  assign result_addr = addr[4];
+  // STAGE 6: CORRECTION PRODUCT
+  logic signed [21:0] correction6;
+  logic        [9:0]  seed6;
+  logic        [5:0]  exponent6;
+
+  always_ff @(posedge clk) begin
+    correction6 <= $signed({1'b0, seed5}) * error5;
+    seed6 <= seed5;
+    exponent6 <= exponent5;
+  end
+
+  // STAGE 7: MANTISSA OF THE RECIPROCAL
+  // 128 y + narrow(y t, 11) as one sum, since 128 y is a multiple of the rounding step
+  logic [17:0] sum;
+
+  assign sum = 18'(($signed({2'b00, seed6, 18'd0}) + 30'(correction6) + 30'sd1024) >>> 11);
+
+  always_ff @(posedge clk) begin
+    result_data <= {12'd0, exponent6, sum[17] ? 18'h1FFFF : sum};
+  end
+
+  assign result_valid = valid[Stages-1];
+  assign result_addr = addr[Stages-1];
+  assign result_valid_next = valid[Stages-2];
+  assign result_addr_next = addr[Stages-2];
 
 endmodule

@@ -11,7 +11,7 @@ module leq_eng_seq #(
   input  logic                phase_valid,
   input  logic [15:0]         cfg_noise_load,
   input  logic [2:0]          cfg_smooth_shift,
-  input  logic                phasor_done,
+  input  logic                phasor_ready,
   input  logic                last_write,
   output logic                running,
   output logic                phasor_start,
@@ -34,8 +34,8 @@ module leq_eng_seq #(
   output logic [1:0]          estimate_field_a,
   output logic [1:0]          estimate_field_b,
 
-  // REGISTER FILE READS
-  output logic [AddrBits-1:0] read_addr [4],
+  // REGISTER FILE READS OF THE NEXT CYCLE
+  output logic [AddrBits-1:0] read_addr_next [4],
 
   // MULTIPLIER ISSUE
   output logic                mul_valid,
@@ -60,17 +60,21 @@ module leq_eng_seq #(
 
   localparam int Bins = 64;
   localparam int Slots = NumRegs / 3;
-  localparam int Pass1Last = 5 * (Bins - 1) + 19;
+  localparam int Pass1Last = 5 * (Bins - 1) + 21;
 
   // PASS 2 STEPS
   // G11, G22, G12, determinant, U11 and U22, U12, coefficients
   localparam int Steps = 7;
 
+  // result latencies from issue
+  localparam int MulLatency = 6;
+  localparam int ReciprocalLatency = 11;
+
   function automatic int step_length(input int step);
     case (step)
-      2: return (2 * Slots > Slots + 5) ? 2 * Slots : Slots + 5;
-      3: return (Slots > 9) ? Slots : 9;
-      5: return (Slots > 4) ? Slots : 4;
+      2: return (2 * Slots > Slots + MulLatency) ? 2 * Slots : Slots + MulLatency;
+      3: return (Slots > ReciprocalLatency) ? Slots : ReciprocalLatency;
+      5: return (Slots > MulLatency - 1) ? Slots : MulLatency - 1;
       6: return 8 * Slots;
       default: return Slots;
     endcase
@@ -171,7 +175,7 @@ module leq_eng_seq #(
         ModePhasor: begin
           phase <= '0;
           bin_count <= '0;
-          if (phasor_done) begin
+          if (phasor_ready) begin
             mode <= ModePass1;
           end
         end
@@ -212,20 +216,22 @@ module leq_eng_seq #(
   end
 
   // PASS 1 DECODE
-  // An event at offset 5q + r from its bin's first pilot read fires when phase is r, for bin
-  // bin_count - q. RAM reads are decoded one cycle later than issue events because they
-  // leave from the first of the two decode registers.
+  // Events of bin b are decoded at fixed offsets from the cycle in which bin_count is b and
+  // phase is 0, so offset 5q + r fires at phase r for bin bin_count - q. Issue events act two
+  // cycles after their decode, RAM accesses and pilot selects one cycle after.
   logic       pass1;
   logic [6:0] bin0;
   logic [6:0] bin1;
   logic [6:0] bin2;
   logic [6:0] bin3;
+  logic [6:0] bin4;
 
   assign pass1 = (mode == ModePass1);
   assign bin0 = bin_count;
   assign bin1 = bin_count - 7'd1;
   assign bin2 = bin_count - 7'd2;
   assign bin3 = bin_count - 7'd3;
+  assign bin4 = bin_count - 7'd4;
 
   function automatic logic [AddrBits-1:0] set_reg(input logic odd, input logic [1:0] index);
     return AddrBits'(2 + 4 * int'(odd) + int'(index));
@@ -271,27 +277,23 @@ module leq_eng_seq #(
     logic [AddrBits-1:0] add_addr;
     logic                capture_a;
     logic                capture_pair;
-    logic [AddrBits-1:0] read0;
-    logic [AddrBits-1:0] read1;
-    logic [AddrBits-1:0] read2;
-    logic [AddrBits-1:0] read3;
   } issue_t;
 
-  issue_t decoded;
-  issue_t issue1;
-  issue_t issue2;
-  logic   read_pilot;
-  logic [6:0] read_pilot_addr;
-  logic   read_estimate;
-  logic [5:0] read_estimate_addr;
-  logic   write_estimate;
-  logic [5:0] write_estimate_addr;
-  logic   write_estimate1;
-  logic [1:0] pilot_choice;
-  logic [5:0] write_estimate_addr1;
+  issue_t              decoded;
+  issue_t              issue1;
+  issue_t              issue2;
+  logic [AddrBits-1:0] read_decoded [4];
+  logic                read_pilot;
+  logic [6:0]          read_pilot_addr;
+  logic                read_estimate;
+  logic [5:0]          read_estimate_addr;
+  logic                write_estimate;
+  logic [5:0]          write_estimate_addr;
+  logic [1:0]          pilot_choice;
 
   always_comb begin
     decoded = '0;
+    read_decoded = '{default: '0};
     read_pilot = 1'b0;
     read_pilot_addr = '0;
     read_estimate = 1'b0;
@@ -301,7 +303,7 @@ module leq_eng_seq #(
     pilot_choice = '0;
 
     if (pass1) begin
-      // pilot reads of bin0 at offsets 0 and 1, estimate read of bin1 at offset 7
+      // pilot reads and pair captures at offsets 1 and 2
       if (phase == 3'd1 && bin0 < 7'd64) begin
         read_pilot = 1'b1;
         read_pilot_addr = {1'b0, bin0[5:0]};
@@ -310,53 +312,47 @@ module leq_eng_seq #(
         read_pilot = 1'b1;
         read_pilot_addr = {1'b1, bin0[5:0]};
       end
-      if (phase == 3'd3 && bin1 < 7'd64) begin
-        read_estimate = 1'b1;
-        read_estimate_addr = bin1[5:0];
-      end
-
-      // pilot pair captures at offsets 1 and 2
       decoded.capture_a = (phase == 3'd1) && (bin0 < 7'd64);
       decoded.capture_pair = (phase == 3'd2) && (bin0 < 7'd64);
 
-      // rotations at offsets 4 to 7
-      if (phase == 3'd4 && bin0 < 7'd64) begin
-        decoded.mul_valid = 1'b1;
+      // pilot removal selects at offsets 4 to 7
+      if (phase == 3'd4) begin
         pilot_choice = 2'd0;
-        decoded.mul_write_addr = set_reg(bin0[0], 2'd0);
-      end
-      if (phase <= 3'd2 && bin1 < 7'd64) begin
-        decoded.mul_valid = 1'b1;
+      end else begin
         pilot_choice = 2'(phase + 3'd1);
-        decoded.mul_write_addr = set_reg(bin1[0], pilot_choice);
+      end
+
+      // rotations at offsets 5 to 8, not written back
+      if (phase <= 3'd3 && bin1 < 7'd64) begin
+        decoded.mul_valid = 1'b1;
       end
       decoded.mul_form = FormMul;
       decoded.mul_source_a = SourcePilot;
       decoded.mul_shift = ShiftRotate;
-      decoded.mul_write_en = 2'b11;
-      decoded.read1 = AddrBits'(pilot_choice[0]);
+      read_decoded[1] = AddrBits'(phase[0]);
 
-      // smoothing at offsets 9 to 12
-      if (phase == 3'd4 && bin1 < 7'd64) begin
-        decoded.add_valid = 1'b1;
-        decoded.field_b = 2'd0;
-        decoded.add_addr = set_reg(bin1[0], 2'd0);
+      // estimate read at offset 10
+      if (phase == 3'd0 && bin2 < 7'd64) begin
+        read_estimate = 1'b1;
+        read_estimate_addr = bin2[5:0];
       end
-      if (phase <= 3'd2 && bin2 < 7'd64) begin
+
+      // smoothing at offsets 11 to 14, taking each rotation straight from the multiplier
+      if (phase >= 3'd1 && bin2 < 7'd64) begin
         decoded.add_valid = 1'b1;
-        decoded.field_b = 2'(phase + 3'd1);
+        decoded.field_b = 2'(phase - 3'd1);
         decoded.add_addr = set_reg(bin2[0], decoded.field_b);
       end
-      decoded.read2 = decoded.add_addr;
 
-      // estimate write at offset 18, reading all four ports
-      if (phase == 3'd3 && bin3 < 7'd64) begin
+      // estimate word read at offset 19, written to the RAM at offset 21
+      if (phase == 3'd4 && bin3 < 7'd64) begin
+        for (int p = 0; p < 4; p++) begin
+          read_decoded[p] = set_reg(bin3[0], 2'(p));
+        end
+      end
+      if (phase == 3'd1 && bin4 < 7'd64) begin
         write_estimate = 1'b1;
-        write_estimate_addr = bin3[5:0];
-        decoded.read0 = set_reg(bin3[0], 2'd0);
-        decoded.read1 = set_reg(bin3[0], 2'd1);
-        decoded.read2 = set_reg(bin3[0], 2'd2);
-        decoded.read3 = set_reg(bin3[0], 2'd3);
+        write_estimate_addr = bin4[5:0];
       end
     end
 
@@ -366,8 +362,8 @@ module leq_eng_seq #(
       decoded.mul_source_a = SourceEstimate;
       decoded.mul_source_b = 1'b1;
       decoded.mul_shift = ShiftGram;
-      decoded.read0 = gram_reg;
-      decoded.read1 = inverse_reg;
+      read_decoded[0] = gram_reg;
+      read_decoded[1] = inverse_reg;
       case (step)
         3'd0: begin
           decoded.mul_form = FormNorm;
@@ -399,7 +395,7 @@ module leq_eng_seq #(
           decoded.mul_source_b = 1'b0;
           decoded.mul_det = 1'b1;
           decoded.mul_write_addr = inverse_reg;
-          decoded.read1 = cross_reg;
+          read_decoded[1] = cross_reg;
         end
         3'd4, 3'd5: begin
           decoded.mul_form = FormScale;
@@ -408,7 +404,7 @@ module leq_eng_seq #(
           decoded.mul_shift = ShiftScale;
           decoded.mul_write_en = 2'b11;
           decoded.mul_write_addr = (step == 3'd4) ? gram_reg : cross_reg;
-          decoded.read0 = (step == 3'd4) ? gram_reg : cross_reg;
+          read_decoded[0] = (step == 3'd4) ? gram_reg : cross_reg;
         end
         default: begin
           // W11, W12, W21, W22, each the sum of two products
@@ -424,8 +420,8 @@ module leq_eng_seq #(
             3'd4, 3'd6: decoded.mul_form = FormNegConjConj;
             default: decoded.mul_form = FormRealConj;
           endcase
-          decoded.read0 = (op_in_bin == 3'd1 || op_in_bin == 3'd3 || op_in_bin == 3'd4 || op_in_bin == 3'd6)
-                        ? cross_reg : gram_reg;
+          read_decoded[0] = (op_in_bin == 3'd1 || op_in_bin == 3'd3 || op_in_bin == 3'd4 || op_in_bin == 3'd6)
+                          ? cross_reg : gram_reg;
         end
       endcase
       read_estimate = (step <= 3'd2) || (step == 3'd6);
@@ -445,24 +441,22 @@ module leq_eng_seq #(
   end
 
   always_ff @(posedge clk) begin
+    read_addr_next <= read_decoded;
     pilot_read_addr <= read_pilot_addr;
     pilot_select <= pilot_choice;
-    write_estimate_addr1 <= write_estimate_addr;
-    estimate_addr <= write_estimate1 ? write_estimate_addr1 : read_estimate_addr;
+    estimate_addr <= write_estimate ? write_estimate_addr : read_estimate_addr;
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       pilot_read_en <= 1'b0;
-      write_estimate1 <= 1'b0;
       estimate_enable <= 1'b0;
       estimate_write <= 1'b0;
       pass1_busy <= 1'b0;
     end else begin
       pilot_read_en <= read_pilot;
-      write_estimate1 <= write_estimate;
-      estimate_enable <= read_estimate || write_estimate1;
-      estimate_write <= write_estimate1;
+      estimate_enable <= read_estimate || write_estimate;
+      estimate_write <= write_estimate;
       if (accept) begin
         pass1_busy <= 1'b1;
       end else if (pilot_read_en && pilot_read_addr == 7'd127) begin
@@ -492,9 +486,5 @@ module leq_eng_seq #(
   assign add_addr = issue2.add_addr;
   assign pilot_capture_a = issue2.capture_a;
   assign pilot_capture_pair = issue2.capture_pair;
-  assign read_addr[0] = issue2.read0;
-  assign read_addr[1] = issue2.read1;
-  assign read_addr[2] = issue2.read2;
-  assign read_addr[3] = issue2.read3;
 
 endmodule

@@ -142,17 +142,23 @@ def pack_coefficients(values):
     return word
 
 
+# ENGINE TIMING
+MUL_LATENCY = 6                # issue to a readable product
+RECIPROCAL_LATENCY = 11        # determinant issue to a readable reciprocal
+
+
 def update_cycles(num_regs):
     """First pilot-RAM read to last coefficient write, inclusive."""
     slots = num_regs // 3
-    gram_end = 2 * slots + max(2 * slots, slots + 5)
-    adjugate = gram_end + max(slots, 9)
-    coefficients = adjugate + slots + max(slots, 4)
+    gram_end = 2 * slots + max(2 * slots, slots + MUL_LATENCY)
+    adjugate = gram_end + max(slots, RECIPROCAL_LATENCY)
+    coefficients = adjugate + slots + max(slots, MUL_LATENCY - 1)
     group = coefficients + 8 * slots
     groups = -(-BINS // slots)
     last_slot = BINS - 1 - (groups - 1) * slots
-    pass2_start = 5 * (BINS - 1) + 20
-    last_write = pass2_start + (groups - 1) * group + coefficients + 8 * last_slot + 13
+    pass2_start = 5 * (BINS - 1) + 22
+    last_issue = pass2_start + (groups - 1) * group + coefficients + 8 * last_slot + 7
+    last_write = last_issue + MUL_LATENCY + 1
     return min(last_write + 1, 8191)
 
 
