@@ -25,7 +25,9 @@ SLOW_FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 # DFFHQx4 has no scan twin, so flops must map to the DFFHQN family that SDFH replaces.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 SYNTH_UNITS := leq_ctl leq_ring leq_fft leq_bfly leq_eng leq_dmp
-SYNTH_CLOCK_PS := 909
+# ABC maps for logic delay alone, so its target leaves room for clock-to-output, setup and the
+# 27 ps uncertainty of the 909 ps period; at 909 every adder stage came out a full period long.
+SYNTH_CLOCK_PS := 760
 TIE_HIGH := TIEHIx1_ASAP7_75t_R H
 TIE_LOW := TIELOx1_ASAP7_75t_R L
 

@@ -32,7 +32,7 @@ repair_design
 # Setup is repaired against both corners, which in practice binds at the slow one. Hold waits
 # for the clock tree. CI skips this step to stay within its time.
 if {$::env(REPAIR_TIMING)} {
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 30 -max_passes 6 -skip_last_gasp
 }
 
 # LEGALIZATION
