@@ -168,10 +168,15 @@ E, written three cycles after issue. The rounding shares the final adder, becaus
 E + narrow(d, s, 19) equals (2E + d') >> 1 with d' = d >> (s - 1) plus a carry in (d' = 2d
 for s = 0). The adder takes R straight from the multiplier's result register.
 
-**Reciprocal.** Seven stages after the multiplier's accumulation stage (clamp and leading
-one, normalizing shift, rounded mantissa and seed, first product, rounded error,
-correction product, result), so (q, k) is written eleven cycles after the determinant's
-issue, q in the real half and k in bits 5 to 0 of the imaginary half.
+**Reciprocal.** Seven stages after the multiplier's accumulation stage: leading one,
+normalizing shift and clamp, rounded mantissa and seed, the error 2^27 - m y with its
+rounding constant in carry-save form, the error's carry-propagate addition, q in
+carry-save form, then q's addition and saturation. So (q, k) is written eleven cycles
+after the determinant's issue, q in the real half and k in bits 5 to 0 of the imaginary
+half. Each product and its constant terms are reduced as twelve rows in five levels of full
+adders, and the carries are resolved in the next stage. A negative or zero D leaves the
+first stage with k = 0 and is clamped to 1 in the second, which keeps the zero test off the
+path from the multiplier.
 
 **Phasors.** One CORDIC step per cycle, X then Y. The phases are registered at the start,
 and each result is turned into its quadrant in a cycle of its own, so the Y phasor is

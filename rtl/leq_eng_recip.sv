@@ -51,7 +51,7 @@ module leq_eng_recip #(
     end
   end
 
-  // STAGE 1: CLAMP AND LEADING ONE
+  // STAGE 1: LEADING ONE
   // Prefix OR from the top, then the one-hot leading bit encoded, all in log depth.
   function automatic logic [5:0] leading_one(input logic [36:0] value);
     logic [36:0] seen;
@@ -70,15 +70,14 @@ module leq_eng_recip #(
     return position;
   endfunction
 
-  logic        clamp;
   logic [36:0] magnitude1;
   logic [5:0]  exponent1;
 
-  assign clamp = det_value[37] || (det_value == '0);
-
+  // A negative or zero determinant leaves exponent 0, which stage 2 treats as D = 1. This
+  // keeps the 38-bit zero test off the path from the multiplier.
   always_ff @(posedge clk) begin
-    magnitude1 <= clamp ? 37'd1 : det_value[36:0];
-    exponent1 <= clamp ? 6'd0 : leading_one(det_value[36:0]);
+    magnitude1 <= det_value[36:0];
+    exponent1 <= det_value[37] ? 6'd0 : leading_one(det_value[36:0]);
   end
 
   // STAGE 2: NORMALIZING SHIFT
@@ -89,68 +88,139 @@ module leq_eng_recip #(
   assign normalized = magnitude1 << (6'd36 - exponent1);
 
   always_ff @(posedge clk) begin
-    top2 <= normalized[36:18];
+    top2 <= {normalized[36] || (exponent1 == 6'd0), normalized[35:18]};
     exponent2 <= exponent1;
   end
 
   // STAGE 3: ROUNDED MANTISSA AND SEED
+  // The rounding overflows only for a top of all ones, so the saturation is decided from
+  // top2 in parallel with the increment, and the seed index takes a 7-bit increment alone.
   logic [18:0] rounded;
-  logic [17:0] mantissa;
+  logic        saturate;
+  logic [6:0]  index;
   logic [17:0] mantissa3;
   logic [9:0]  seed3;
   logic [5:0]  exponent3;
 
   assign rounded = top2 + 19'd1;
-  assign mantissa = (rounded[18:1] == 18'd0) ? 18'h3FFFF : rounded[18:1];
+  assign saturate = &top2;
+  assign index = saturate ? 7'h7F : top2[17:11] + 7'(&top2[10:0]);
 
   always_ff @(posedge clk) begin
-    mantissa3 <= mantissa;
-    seed3 <= Seeds[mantissa[16:10]];
+    mantissa3 <= saturate ? 18'h3FFFF : rounded[18:1];
+    seed3 <= Seeds[index];
     exponent3 <= exponent2;
   end
 
-  // STAGE 4: FIRST PRODUCT
-  logic [27:0] product4;
-  logic [9:0]  seed4;
-  logic [5:0]  exponent4;
+  // CARRY-SAVE REDUCTION
+  // Both products are summed as twelve rows modulo 2^29 in five levels of full adders, and
+  // the carry-propagate addition is left to the next stage.
+  localparam int Width = 29;
+
+  typedef logic [Width-1:0] row_t;
+
+  function automatic logic [2*Width-1:0] compress(input row_t first, input row_t second,
+                                                  input row_t third);
+    logic [Width-2:0] low_first;
+    logic [Width-2:0] low_second;
+    logic [Width-2:0] low_third;
+    logic [Width-2:0] carry;
+
+    low_first = first[Width-2:0];
+    low_second = second[Width-2:0];
+    low_third = third[Width-2:0];
+    carry = (low_first & low_second) | (low_first & low_third) | (low_second & low_third);
+    return {carry, 1'b0, first ^ second ^ third};
+  endfunction
+
+  function automatic logic [2*Width-1:0] reduce(input row_t rows [12]);
+    logic [2*Width-1:0] level [10];
+
+    level[0] = compress(rows[0], rows[1], rows[2]);
+    level[1] = compress(rows[3], rows[4], rows[5]);
+    level[2] = compress(rows[6], rows[7], rows[8]);
+    level[3] = compress(rows[9], rows[10], rows[11]);
+    level[4] = compress(level[0][Width-1:0], level[0][2*Width-1:Width], level[1][Width-1:0]);
+    level[5] = compress(level[1][2*Width-1:Width], level[2][Width-1:0], level[2][2*Width-1:Width]);
+    level[6] = compress(level[4][Width-1:0], level[4][2*Width-1:Width], level[5][Width-1:0]);
+    level[7] = compress(level[5][2*Width-1:Width], level[3][Width-1:0], level[3][2*Width-1:Width]);
+    level[8] = compress(level[6][Width-1:0], level[6][2*Width-1:Width], level[7][Width-1:0]);
+    level[9] = compress(level[8][Width-1:0], level[8][2*Width-1:Width], level[7][2*Width-1:Width]);
+    return level[9];
+  endfunction
+
+  // STAGE 4: ERROR IN CARRY-SAVE FORM
+  // 2^27 + 2^8 - m y, the rounding constant included. Each complemented row of m y lacks
+  // one, so the constant row adds the ten back. Only bits 20 to 9 of the error are used, so
+  // the pair keeps 21 bits.
+  row_t               error_rows [12];
+  logic [2*Width-1:0] error_pair;
+  logic [20:0]        error_sum4;
+  logic [20:0]        error_carry4;
+  logic [9:0]         seed4;
+  logic [5:0]         exponent4;
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      error_rows[i] = ~((row_t'(mantissa3) << i) & {Width{seed3[i]}});
+    end
+    error_rows[10] = row_t'((1 << 27) + (1 << 8) + 10);
+    error_rows[11] = '0;
+  end
+
+  assign error_pair = reduce(error_rows);
 
   always_ff @(posedge clk) begin
-    product4 <= 28'(mantissa3 * seed3);
+    error_sum4 <= error_pair[20:0];
+    error_carry4 <= error_pair[Width+20:Width];
     seed4 <= seed3;
     exponent4 <= exponent3;
   end
 
   // STAGE 5: ROUNDED ERROR
-  // 2^27 - m y and the rounding constant 2^8 in one subtraction from 2^27 + 2^8
-  logic signed [28:0] error;
+  logic        [20:0] error;
   logic signed [11:0] error5;
   logic        [9:0]  seed5;
   logic        [5:0]  exponent5;
 
-  assign error = 29'sd134217984 - $signed({1'b0, product4});
+  assign error = error_sum4 + error_carry4;
 
   always_ff @(posedge clk) begin
-    error5 <= 12'(error >>> 9);
+    error5 <= error[20:9];
     seed5 <= seed4;
     exponent5 <= exponent4;
   end
 
-  // STAGE 6: CORRECTION PRODUCT
-  logic signed [21:0] correction6;
-  logic        [9:0]  seed6;
-  logic        [5:0]  exponent6;
+  // STAGE 6: MANTISSA IN CARRY-SAVE FORM
+  // 128 y + narrow(y t, 11) as one sum, since 128 y is a multiple of the rounding step
+  row_t               mantissa_rows [12];
+  logic [2*Width-1:0] mantissa_pair;
+  row_t               mantissa_sum6;
+  row_t               mantissa_carry6;
+  logic [5:0]         exponent6;
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      mantissa_rows[i] = (row_t'(error5) << i) & {Width{seed5[i]}};
+    end
+    mantissa_rows[10] = row_t'(seed5) << 18;
+    mantissa_rows[11] = row_t'(1 << 10);
+  end
+
+  assign mantissa_pair = reduce(mantissa_rows);
 
   always_ff @(posedge clk) begin
-    correction6 <= $signed({1'b0, seed5}) * error5;
-    seed6 <= seed5;
+    mantissa_sum6 <= mantissa_pair[Width-1:0];
+    mantissa_carry6 <= mantissa_pair[2*Width-1:Width];
     exponent6 <= exponent5;
   end
 
   // STAGE 7: MANTISSA OF THE RECIPROCAL
-  // 128 y + narrow(y t, 11) as one sum, since 128 y is a multiple of the rounding step
-  logic [17:0] sum;
+  logic [Width-1:0] total;
+  logic [17:0]      sum;
 
-  assign sum = 18'(($signed({2'b00, seed6, 18'd0}) + 30'(correction6) + 30'sd1024) >>> 11);
+  assign total = mantissa_sum6 + mantissa_carry6;
+  assign sum = total[Width-1:11];
 
   always_ff @(posedge clk) begin
     result_data <= {12'd0, exponent6, sum[17] ? 18'h1FFFF : sum};

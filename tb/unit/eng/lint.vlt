@@ -5,3 +5,6 @@ lint_off -rule UNUSEDSIGNAL -file "*leq_eng.sv" -match "*'cfg'*"
 lint_off -rule UNUSEDSIGNAL -file "*leq_eng_pilot.sv" -match "*'read_data'*"
 lint_off -rule UNUSEDSIGNAL -file "*leq_eng_recip.sv" -match "*'normalized'*"
 lint_off -rule UNUSEDSIGNAL -file "*leq_eng_recip.sv" -match "*'rounded'*"
+lint_off -rule UNUSEDSIGNAL -file "*leq_eng_recip.sv" -match "*'error_pair'*"
+lint_off -rule UNUSEDSIGNAL -file "*leq_eng_recip.sv" -match "*'error'*"
+lint_off -rule UNUSEDSIGNAL -file "*leq_eng_recip.sv" -match "*'total'*"
