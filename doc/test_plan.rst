@@ -79,7 +79,8 @@ Timing rules
   the demap fields, and every update start 64 or more cycles from any change of
   ``noise_load`` or ``smooth_shift``, counted from the cycle at which the model lands the
   change. A latch that a core reset overtakes is not checked, since it happens with the old
-  value or not at all.
+  value or not at all, and neither is the start of an update that a core reset stops before
+  its last coefficient write, since its bank is never used.
 * Bench edges that the ring samples (reset pins, the start of a ring operation) keep 0.5 ns
   from every ``ring_clk`` edge.
 * A pair is never within 4 cycles of the boundary between kept and dropped, and the
@@ -121,11 +122,46 @@ overrun       burst of 80 pairs one cycle apart, 12 pairs dropped;     6,600   1
 jitter        pairs 24 pairs early, then 25 pairs late, no drop        6,884   176   1
 align         core reset whose first pair is a rising marker with no   14,820  292   2
               low pair seen; ``aligned`` read during the wait
-missed_pilot  one pilot block without the marker: no update that       10,980  432   2
-              period, its symbols sent as data, ``pairs_missed``
+missed_pilot  one pilot block without the marker: no update that       76,260  4,176 2
+              period, its symbols sent as data, ``pairs_missed``; a
+              core reset during the phasor run of an update, then 14
+              missed windows a before the next update
 ============= ======================================================== ======= ===== ======
 
-The ten cases run 108,056 core cycles in all.
+The ten cases run 173,336 core cycles in all.
+
+Core reset during the phasor run
+--------------------------------
+
+The engine's phasor is clocked only while the engine runs, at a start and at each phase
+capture. A control flag that a core reset fails to clear is therefore invisible if the
+next update starts at once, because its start reloads the phasor two edges later. The
+missed_pilot case places a core reset 32 cycles after the start of its second update,
+inside the 33 cycles in which the phasor runs. The block that the core aligns on next
+carries its marker on its first 16 pairs only, so its window a is missed, and the 13
+blocks after it carry no marker. The phasor then sees one edge per missed window a and
+two for the next start, 16 edges in all. A run left going by the reset would be on its
+last step at that start, load the X phasor from the Y phase and take the bank of window
+236 wrong, which the LLRs from that window show.
+
+Faults the ports cannot show
+----------------------------
+
+Three changes to the design leave every port unchanged, so no case is written for them.
+
+* A ring send at every ``ring_clk`` edge while the synchronized core-ready level is low,
+  instead of one at its rise. These sends reach the core only during a core reset, which
+  holds the defaults, or in the few edges after it, where they deliver the same
+  configuration one or two ``ring_clk`` periods early. No demap or engine latch can fall
+  there, because the first one needs alignment and 80 pairs after it.
+* A bin RAM read enable held high. The extra reads fall in cycles whose read data no
+  capture uses (``bin_sample`` is taken by the inverse only in slots B and D, and the X
+  delay line only for the 64 reads of slot D). A frame hold stops the frame-time clock at
+  frame cycle 255, so no hold separates a read from its use.
+* A bank A write enable that follows the bank select alone. The extra writes go to bank A
+  only while bank B is active, at the engine's held bin and data. Every update writes all
+  64 bins in order, each bin last with its final value, and the bus then holds bin 63, so
+  bank A holds exactly the update's coefficients when the switch makes it active.
 
 Symbol error
 ------------

@@ -29,6 +29,8 @@ MIN_RING_RESET = 4
 WRITE_CYCLES = 840             # ring write event to the core's capture, 76 ring_clk periods
 READ_CYCLES = 520              # status read event to the end of its 45 shifts
 RUN_OUT = 900
+PHASOR_RESET_DELAY = 32        # update start to the reset reaching the core, inside the phasor's run
+RESET_MISSES = 14              # missed windows a after the reset, for 16 phasor clock edges
 
 # LEVELS
 ENGINE_UNIT = 2048             # engine estimate of a unit-gain bin
@@ -156,8 +158,9 @@ class Case:
             for latch, mask in epoch.demap_latches:
                 if mask != 0xFFFF and (end is None or latch < end):
                     result.append((latch, top.DEMAP_FIELDS, MARGIN))
+            # an update that the reset stops before its last write never reaches a bank in use
             for update in epoch.updates:
-                if end is None or update.start < end:
+                if end is None or update.start + self.model.update_cycles < end:
                     result.append((update.start, top.ENGINE_FIELDS, ENGINE_MARGIN))
         return result
 
@@ -455,10 +458,25 @@ def align():
 
 def missed_pilot():
     case = Case("missed_pilot", 20, 16)
-    case.make_stream(LEAD_PAIRS + aligned_pairs(34), blank_periods=(2,))
+    period = stimulus.PERIOD_PAIRS
+    realigned = LEAD_PAIRS + 3 * period
+    blank = (2,) + tuple(range(5, 5 + RESET_MISSES - 1))
+    case.make_stream(realigned + aligned_pairs(top.WINDOWS_PER_PERIOD * (RESET_MISSES + 1) + 1), blank_periods=blank)
+
+    # the block that the core aligns on after the reset loses its marker from pair 16
+    case.stream.marker[realigned + top.ALIGN_OFFSET:realigned + stimulus.PILOT_PAIRS] = False
+    case.words = case.stream.words()
     case.write(tuned_cfg(16), case.cycles[0] + 40, "tuned 16APSK")
     case.run()
     case.read_status(case.quiet_cycle(0, 20), "after missed pair")
+
+    # Core reset while the phasor of the second update runs. Until the next start the phasor
+    # is clocked once per missed window a and twice for that start, 16 edges in all, which is
+    # exactly the last step of a run that the reset failed to stop.
+    update = case.model.epochs[0].updates[1]
+    length = 60
+    inside = update.start + PHASOR_RESET_DELAY
+    case.add(CORE_RESET, inside - timeline.RESET_SYNC_EDGES - 1, length=length, name="core reset in phasor")
     case.read_status(case.cycles[-1] + 600, "end")
     return case
 
