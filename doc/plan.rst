@@ -171,7 +171,7 @@ each bin
 
 with 14-bit X and Y and Q2.13 coefficients (16 bits, 13 fraction bits). Each output is the
 sum of the two full complex products, shifted right by 13 with rounding half up and
-saturated to 14 bits. X'|Y' goes back into the bin RAM word that held X.
+saturated to 14 bits. X' and Y' go back into the bin RAM word that held X.
 
 The bin RAM (fakeregfile_64x64) holds one window: X in bits 0 to 27 after slot A, X'
 in bits 0 to 27 and Y' in bits 28 to 55 after the butterfly. The address map alternates
@@ -228,9 +228,10 @@ reference of a new estimate*), and writes ``H + (H_new - H) / 2^smooth`` into th
 estimate RAM (fakeram7_64x256). The first update after a core reset writes H_new
 unsmoothed. Pass 2 reads each bin's H and writes
 
-    W = 2^9 (H^H H + s2 I)^-1 H^H
+    W = (H^H H + s2 I)^-1 H^H
 
-in Q2.13 into the next bank. Bins 16 and 48, the two band-edge bins that both fold onto
+in Q2.13 into the next bank, scaled so that an identity channel with no noise load gives
+the identity matrix (8192); the exact scaling is in section *Engine arithmetic*. Bins 16 and 48, the two band-edge bins that both fold onto
 one symbol-rate bin, are written at half value. The noise load s2 and the smoothing shift
 are copied from the configuration when pass 1 starts.
 
@@ -314,6 +315,29 @@ input sample:
 * pilot bins of magnitude 512 * sqrt(2) in forward-transform units;
 * equalized symbols, after the inverse transform, at 8 times the transmitted symbol,
   so the default 16APSK radii are 428 and 1,156 (ring ratio 2.7).
+
+Size
+----
+
+The plan's 50,000 cells assumed a butterfly of 6,000 cells and an engine of 16,000. The
+first synthesis of the full RTL gave 70,274 cells with 16 register-file entries. Each entry
+costs about 350 cells, so we set NREG to 12, the size nearest the plan, which still leaves
+the update at 1,464 cycles, inside the 2,048-cycle budget of the larger register files.
+The block then synthesizes to about 70,000 cells, which is the corrected planned size:
+
+=========================  =========  ===========
+unit                       planned    synthesized
+=========================  =========  ===========
+transform                  15,000     16,290
+butterfly                  12,000     17,625
+matrix engine              16,000     26,295
+phase and demap            6,000      7,677
+control and ring           7,000      2,049
+=========================  =========  ===========
+
+The engine is larger than planned because its multiplier sums three partial products per
+factor in carry-save form to close 0.909 ns, and the butterfly because its four complex
+products are computed in full, one bin per cycle.
 
 Unit boundaries
 ---------------

@@ -196,6 +196,38 @@ proc clock_port {inst} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# Repair may put buffers or inverters on a scan net, so the next scan input or the scan_out
+# port is searched through them, breadth first.
+proc chain_step {net chain} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set further {}
+    foreach candidate $frontier {
+      foreach bterm [$candidate getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          return [list "" $candidate]
+        }
+      }
+      foreach iterm [$candidate getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list [$iterm getInst] $candidate]
+        }
+      }
+      foreach iterm [$candidate getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend further [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $further
+  }
+  return [list "" $net]
+}
+
 set flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -211,12 +243,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set last ""
   set domains {}
   while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
-    }
+    lassign [chain_step $net $chain] next net
     if {$next eq ""} break
     dict set domains [clock_port $next] 1
     set last $next
