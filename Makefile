@@ -11,7 +11,7 @@ export BUILD FLOW_HOME TECH_LEF CELL_LEFS MACRO_LEFS MACROS MACRO_LIBS SLOW_LIBS
 export SCAN_CHAINS RING_CHAIN ASPECT CORE_UTILIZATION CORE_MARGIN KEEPOUT_SIZE KEEPOUT_HEIGHT_FRACTION
 export MACRO_HALO MACRO_CHANNEL TAP_DISTANCE PDN_M7_PITCH PLACE_DENSITY REPAIR_TIMING THREADS
 
-.PHONY: all synth scan floorplan pdn global_place place check check-faults ci ci-signoff ci-place ci-early ci-check ci-pytest clean
+.PHONY: all synth scan floorplan pdn global_place place picture check check-faults ci ci-signoff ci-place ci-early ci-check ci-pytest clean
 all: place
 
 # STAGE SIGNATURES
@@ -137,3 +137,8 @@ ci-pytest:
 
 clean:
 	rm -rf $(BUILD)
+
+# LAYOUT PICTURE
+picture: $(PLACED)
+	echo "read_db $(PLACED); write_def $(BUILD)/placed.def" | $(OPENROAD) > $(BUILD)/picture.log
+	$(PYTHON_EXE) scripts/placement_picture.py $(BUILD)/placed.def runs/placement.png
