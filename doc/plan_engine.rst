@@ -143,7 +143,10 @@ followed by one source multiplexer into the operand registers.
 three partial products with a 6-bit slice of the second factor), a carry-save signed sum
 of the twelve partial products, accumulation and noise load with the carry-propagate
 addition, the shift, then rounding and saturation. The factors of the four products are
-routed by form before the operand registers. A result written to the register file can be
+routed by form before the operand registers, and each first factor is registered once for
+each of its three partial products, so that no operand flop drives all three. The shift
+stage keeps the rounding bit below the quotient, and the last stage adds it to the low 18
+bits only, taking the range test from the quotient itself. A result written to the register file can be
 read by an operation issued six cycles after its producer. An operation marked
 "accumulate" adds the sum of the operation issued in the previous cycle, so a chain of two
 runs back to back. With A and B the operands and M1 = Ar Br, M2 = Ai Bi, M3 = Ar Bi,

@@ -35,6 +35,12 @@ foreach unit $::env(SYNTH_UNITS) {
   setattr -mod -set keep_hierarchy 1 $unit\$*
 }
 
+# KEPT REGISTERS
+# A register marked keep in the RTL is a deliberate copy that splits a fanout. Its flops carry
+# the attribute too, or the first merge of equal cells would fold the copies together again.
+yosys proc
+setattr -set keep 1 a:keep %ci1 t:\$dff %i
+
 # COARSE SYNTHESIS
 # Booth multipliers and Kogge-Stone carry chains: ripple adders and plain array multipliers
 # missed the clock by about 0.35 ns more in the engine's complex multiplier.

@@ -77,7 +77,9 @@ module leq_eng_cmul #(
   logic [5:0] shift2;
   logic [5:0] shift3;
 
-  logic [17:0] x [4];
+  (* keep *) logic [17:0] x_low [4];       // one copy of each multiplicand per partial product
+  (* keep *) logic [17:0] x_middle [4];
+  (* keep *) logic [17:0] x_high [4];
   logic [17:0] y [4];
   logic [1:0]  shift_mode;
   logic        half;
@@ -96,20 +98,27 @@ module leq_eng_cmul #(
 
   assign issue_norm = (issue_form == FormNorm);
   assign issue_det_form = (issue_form == FormDet);
+  logic [17:0] issue_x [4];
+
   assign issue_ar = issue_a[17:0];
   assign issue_ai = issue_a[35:18];
   assign issue_br = issue_b[17:0];
   assign issue_bi = issue_b[35:18];
+  assign issue_x[0] = issue_ar;
+  assign issue_x[1] = issue_ai;
+  assign issue_x[2] = (issue_norm || issue_det_form) ? issue_bi : issue_ar;
+  assign issue_x[3] = (issue_norm || issue_det_form) ? issue_br : issue_ai;
 
   // OPERAND REGISTERS
+  // Each multiplicand is registered three times, once beside each of its partial products. With
+  // a single register fanning out to all three, this was the slowest stage after placement.
   always_ff @(posedge clk) begin
-    x[0] <= issue_ar;
+    x_low <= issue_x;
+    x_middle <= issue_x;
+    x_high <= issue_x;
     y[0] <= issue_norm ? issue_ar : issue_det_form ? issue_ai : issue_br;
-    x[1] <= issue_ai;
     y[1] <= issue_norm ? issue_ai : issue_bi;
-    x[2] <= (issue_norm || issue_det_form) ? issue_bi : issue_ar;
     y[2] <= issue_bi;
-    x[3] <= (issue_norm || issue_det_form) ? issue_br : issue_ai;
     y[3] <= issue_br;
     shift_mode <= issue_shift;
     half <= issue_half;
@@ -203,9 +212,9 @@ module leq_eng_cmul #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      low[k] <= $signed(x[k]) * $signed({1'b0, y[k][5:0]});
-      middle[k] <= $signed(x[k]) * $signed({1'b0, y[k][11:6]});
-      high[k] <= $signed(x[k]) * $signed(y[k][17:12]);
+      low[k] <= $signed(x_low[k]) * $signed({1'b0, y[k][5:0]});
+      middle[k] <= $signed(x_middle[k]) * $signed({1'b0, y[k][11:6]});
+      high[k] <= $signed(x_high[k]) * $signed(y[k][17:12]);
     end
     weight_real1 <= weight_real;
     weight_imag1 <= weight_imag;
@@ -307,17 +316,31 @@ module leq_eng_cmul #(
   end
 
   // STAGE 5: ROUND AND SATURATE
+  // The shifted value is twice the floored quotient plus the rounding bit, so the rounded result
+  // is the quotient plus that bit. Only the low 18 bits are incremented: the range test reads
+  // the quotient itself, where the one value that the increment carries out of range is the
+  // largest in range with the rounding bit set. On the negative side that carry lands exactly on
+  // the saturation value, so it needs no case of its own.
   function automatic logic [17:0] narrow(input logic signed [39:0] shifted_value, input logic coef);
-    logic signed [39:0] rounded;
-    logic               overflow;
+    logic [38:0] quotient;
+    logic        round_bit;
+    logic [17:0] rounded;
+    logic        negative;
+    logic        in_range;
+    logic        at_top;
 
-    rounded = (shifted_value + 40'sd1) >>> 1;
+    quotient = shifted_value[39:1];
+    round_bit = shifted_value[0];
+    rounded = quotient[17:0] + {17'd0, round_bit};
+    negative = quotient[38];
     if (coef) begin
-      overflow = (rounded[39:15] != {25{rounded[39]}});
-      return overflow ? {{3{rounded[39]}}, {15{!rounded[39]}}} : rounded[17:0];
+      in_range = (quotient[38:15] == {24{negative}});
+      at_top = !negative && (quotient[14:0] == '1) && round_bit;
+      return (in_range && !at_top) ? rounded : {{3{negative}}, {15{!negative}}};
     end
-    overflow = (rounded[39:17] != {23{rounded[39]}});
-    return overflow ? {rounded[39], {17{!rounded[39]}}} : rounded[17:0];
+    in_range = (quotient[38:17] == {22{negative}});
+    at_top = !negative && (quotient[16:0] == '1) && round_bit;
+    return (in_range && !at_top) ? rounded : {negative, {17{!negative}}};
   endfunction
 
   assign result_write_en_next = valid[4] && !tag4.det && !tag4.coef ? tag4.write_en : 2'b00;
