@@ -11,8 +11,8 @@ export BUILD FLOW_HOME TECH_LEF CELL_LEFS MACRO_LEFS MACROS MACRO_LIBS SLOW_LIBS
 export SCAN_CHAINS RING_CHAIN ASPECT CORE_UTILIZATION CORE_MARGIN KEEPOUT_SIZE KEEPOUT_HEIGHT_FRACTION
 export MACRO_HALO MACRO_CHANNEL TAP_DISTANCE PDN_M7_PITCH PLACE_DENSITY REPAIR_TIMING THREADS
 
-.PHONY: all synth scan floorplan pdn global_place place picture check check-faults ci ci-signoff ci-place ci-early ci-check ci-pytest clean
-all: place
+.PHONY: env all synth scan floorplan pdn global_place place cts global_route route final views signoff picture check check-faults check-own check-own-faults ci ci-signoff ci-place ci-early ci-check ci-pytest clean
+all: final
 
 # STAGE SIGNATURES
 # A stage reruns only when the content of its inputs or settings changes: each signature file is
@@ -98,6 +98,69 @@ $(BUILD)/5_3_detail_place.odb: $(BUILD)/5_3_detail_place.sig
 global_place: $(BUILD)/5_2_scan_stitch.odb
 place: $(BUILD)/5_3_detail_place.odb
 
+# CLOCK TREE
+$(BUILD)/6_cts.sig: $(BUILD)/5_3_detail_place.odb FORCE
+	$(call signature,$(BUILD)/5_3_detail_place.odb flow/cts.tcl flow/clock_balance.tcl flow/timing_setup.tcl flow/libraries.tcl $(SDC_FILES),)
+
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.sig
+	$(OPENROAD) -log $(BUILD)/6_cts.log flow/cts.tcl
+	cat $(BUILD)/6_cts.rpt
+
+cts: $(BUILD)/6_cts.odb
+
+# ROUTING
+$(BUILD)/7_1_global_route.sig: $(BUILD)/6_cts.odb FORCE
+	$(call signature,$(BUILD)/6_cts.odb flow/global_route.tcl flow/timing_setup.tcl flow/libraries.tcl $(SDC_FILES),)
+
+$(BUILD)/7_1_global_route.odb: $(BUILD)/7_1_global_route.sig
+	$(OPENROAD) -log $(BUILD)/7_1_global_route.log flow/global_route.tcl
+	cat $(BUILD)/7_1_global_route.rpt
+
+$(BUILD)/7_2_detail_route.sig: $(BUILD)/7_1_global_route.odb FORCE
+	$(call signature,$(BUILD)/7_1_global_route.odb flow/detail_route.tcl flow/timing_setup.tcl flow/libraries.tcl,)
+
+$(BUILD)/7_2_detail_route.odb: $(BUILD)/7_2_detail_route.sig
+	$(OPENROAD) -log $(BUILD)/7_2_detail_route.log flow/detail_route.tcl
+
+global_route: $(BUILD)/7_1_global_route.odb
+route: $(BUILD)/7_2_detail_route.odb
+
+# FINAL DATABASE AND GDS
+# The GDS merges the routed DEF with the kit's cell layouts; the register files and SRAMs have
+# no layout in the kit and stay empty cells.
+FINAL_ODB := $(BUILD)/final.odb
+FINAL_GDS := $(BUILD)/final.gds
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/8_final.sig: $(BUILD)/7_2_detail_route.odb FORCE
+	$(call signature,$(BUILD)/7_2_detail_route.odb flow/finish.tcl flow/timing_setup.tcl flow/libraries.tcl $(SDC_FILES),)
+
+$(FINAL_ODB): $(BUILD)/8_final.sig
+	$(OPENROAD) -log $(BUILD)/8_final.log flow/finish.tcl
+	cat $(BUILD)/8_final.rpt
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=lichen_eq -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/8_gds.log 2>&1 || { tail -20 $(BUILD)/8_gds.log; exit 1; }
+	mv $@.tmp $@
+
+final: $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# Abstract LEF, a timing view for each corner, the final netlist, parasitics and the constraints.
+VIEWS := $(BUILD)/views
+$(VIEWS)/lichen_eq_slow.lib: $(FINAL_ODB) flow/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/9_views_slow.log flow/views.tcl
+
+$(VIEWS)/lichen_eq_fast.lib: $(FINAL_ODB) flow/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/9_views_fast.log flow/views.tcl
+
+views: $(FINAL_GDS) $(VIEWS)/lichen_eq_slow.lib $(VIEWS)/lichen_eq_fast.lib
+	cp $(FINAL_GDS) $(BUILD)/final.v $(BUILD)/final.spef $(SDC_FILES) $(VIEWS)/
+
 # OWN CHECKS
 PLACED := $(BUILD)/5_3_detail_place.odb
 check: $(PLACED)
@@ -105,6 +168,22 @@ check: $(PLACED)
 
 check-faults: $(PLACED)
 	tests/floorplan_check/run.sh $(PLACED)
+
+# The project's own sign-off scripts, and their runs on damaged inputs.
+check-own: $(FINAL_GDS)
+	scripts/own_checks.sh $(BUILD)
+
+check-own-faults: $(FINAL_GDS)
+	tests/own_checks/run.sh $(BUILD)
+
+# SIGN-OFF
+# The whole sign-off on the final database, then the project's own checks. Hours long, so it
+# stays out of CI; both run even when the first fails.
+signoff: $(FINAL_GDS) views
+	status=0; \
+	signoff run signoff/lichen_eq.toml || status=1; \
+	scripts/own_checks.sh $(BUILD) || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # CI places without timing repair, which alone would take most of its time budget. Every step
@@ -142,3 +221,9 @@ clean:
 picture: $(PLACED)
 	echo "read_db $(PLACED); write_def $(BUILD)/placed.def" | $(OPENROAD) > $(BUILD)/picture.log
 	$(PYTHON_EXE) scripts/placement_picture.py $(BUILD)/placed.def runs/placement.png
+
+# SHELL SET-UP
+# Prints the flow's settings as shell exports, for an OpenROAD session by hand:
+# eval "$(make -s env)"
+env:
+	@$(foreach var,BUILD FLOW_HOME TECH_LEF CELL_LEFS MACRO_LEFS MACROS MACRO_LIBS SLOW_LIBS FAST_LIBS THREADS,echo "export $(var)='$($(var))'";)

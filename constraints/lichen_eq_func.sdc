@@ -12,8 +12,12 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT LOADS AND DRIVERS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {smp_valid smp_data[*] smp_pilot}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n ring_clk ring_rst_n ring_sdi ring_shift ring_update ring_capture scan_en scan_in[*]}]
+# The hand-off timing view is written without the drivers, which its writer would count into
+# every arc of the view.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {smp_valid smp_data[*] smp_pilot}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n ring_clk ring_rst_n ring_sdi ring_shift ring_update ring_capture scan_en scan_in[*]}]
+}
 set_load 15 [get_ports {llr_valid llr_data[*]}]
 set_load 10 [get_ports {ring_sdo scan_out[*]}]
 

@@ -1,0 +1,41 @@
+source flow/libraries.tcl
+source flow/timing_setup.tcl
+source flow/clock_balance.tcl
+read_db $::env(BUILD)/5_3_detail_place.odb
+timing_setup ideal
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own beside its pin.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# CLOCK TREE
+# BUFx12 at the root and the larger buffers in the trunk, with a buffer at least every 40 um
+# of trunk. Wires are estimated on M5, where the trunk runs.
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable -balance_levels -distance_between_buffers 40 -repair_clock_nets
+
+# BALANCE ACROSS GATES
+timing_setup propagated
+balance_clock clk slow BUFx6f_ASAP7_75t_R 10e-12 30e-12
+detailed_placement
+
+# TIMING REPAIR AFTER THE TREE
+# The port budgets count from the registers' mean clock arrival, which exists only now: the
+# constraints are read again with the tree built, then setup and hold are repaired at both
+# corners. The hold buffers are allowed only here and later.
+timing_setup propagated
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 8
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+timing_report $::env(BUILD)/6_cts
+write_db $::env(BUILD)/6_cts.odb

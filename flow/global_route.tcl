@@ -1,0 +1,34 @@
+source flow/libraries.tcl
+source flow/timing_setup.tcl
+read_db $::env(BUILD)/6_cts.odb
+timing_setup propagated
+
+# GLOBAL ROUTE
+# Signals on M2 to M7 (M1 holds the cells' pins and rails), the clock on M4 to M7. A quarter of
+# each layer's tracks is held back for the detailed router, as the platform does; M2 and M3,
+# which carry the pin access and most of the short nets, keep a little more.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.25
+global_route -congestion_report_file $::env(BUILD)/7_1_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+timing_setup routed
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(BUILD)/7_1_congestion_incremental.rpt
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so this finds nothing; it runs so that a
+# future LEF with rules is not passed by silence.
+repair_antennas
+global_connect
+
+estimate_parasitics -global_routing
+timing_report $::env(BUILD)/7_1_global_route
+write_db $::env(BUILD)/7_1_global_route.odb
