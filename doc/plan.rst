@@ -129,6 +129,11 @@ on that word or beyond (128 pairs ahead of it) is dropped and sets the sticky ov
 A dropped pair still counts in the pair numbering, so the pilot period stays aligned; the
 ring word keeps its old contents.
 
+The sample inputs are registered on the free clock at the west edge, beside the sample
+pins, and the writer works from these registers. A pair is therefore written one cycle after
+the edge that samples it at the port, and the paths from the pins end at flops rather than
+at the macros.
+
 The sequencer starts frame n+1 in the cycle after frame n's last cycle if pair 16+32(n+1)+63
 has been written; otherwise it holds, and sets the sticky underrun bit (frame 0 excepted).
 With samples exactly at rate, frames never hold. A late pair holds the sequencer by its
@@ -297,7 +302,8 @@ Each reset is asynchronous at its pin and synchronized in its own domain by plai
 flops; inside, every reset is synchronous. A synchronized reset forces every clock-gate
 enable of its domain on, so that gated flops are reset too. The gated units are the
 transform, the butterfly, phase and demap (enable ``adv``), the engine (enable: an update
-in progress) and the input-ring writer (enable ``smp_valid``).
+in progress) and the input-ring writer (enable: the registered ``smp_valid``). The sample
+input registers are on the free clock, and the valid register is cleared by the core reset.
 
 Scan: full scan in 16 chains, chains 0 to 14 in the clk domain and chain 15 in the
 ring_clk domain. Scan flops are SDFH cells, clock gates are the library ICG with SE on

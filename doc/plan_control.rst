@@ -11,7 +11,8 @@ come to about 1,830 cells and 445 flops in a first yosys mapping onto the ASAP7 
 file                      contents
 ========================  ==================================================================
 ``leq_ctl.sv``            core reset synchronizer, input-ring macros, unit wiring
-``leq_ctl_writer.sv``     alignment, pair numbering, overrun rule, ring write port
+``leq_ctl_writer.sv``     input registers, alignment, pair numbering, overrun rule, ring
+                          write port
 ``leq_ctl_seq.sv``        frame sequencer, ring read port, sample format
 ``leq_ctl_frame.sv``      block tags, pilot acceptance, engine and demap starts, symbol masks
 ``leq_ctl_cross.sv``      configuration capture, core ready, status snapshots
@@ -23,33 +24,40 @@ Cycle conventions
 ~~~~~~~~~~~~~~~~~
 
 We number a cycle by the clk edge that ends it. A pair is in cycle e when ``smp_valid`` is
-high before edge e, and it is written into the ring at edge e. A frame-time cycle with
-frame cycle k is the cycle ending at the edge where frame-time flops see that k. The model
-uses the same numbering, so the rules below are exact.
+high before edge e. The input registers take it at edge e, and it is written into the ring
+at edge e+1, its write edge. A frame-time cycle with frame cycle k is the cycle ending at
+the edge where frame-time flops see that k. The model uses the same numbering, so the rules
+below are exact.
 
 Alignment and the writer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The writer runs on its own gated clock, enabled by ``smp_valid`` or ``core_rst``. After a
-core reset it counts nothing until it has seen a pair with the marker low, and the next pair
-with the marker high becomes pair 0 and sets ``aligned``. From then on every pair counts,
-written or dropped.
+The sample pins feed only the input registers, 42 flops on the free clock at the west edge
+with the pins. The valid flop is cleared by ``core_rst``, so nothing is written in the
+cycle after the reset ends, and the fourth edge after ``rst_n`` rises is the first to take
+a pair. The data and marker flops have no reset.
+
+The writer runs on its own gated clock, enabled by the registered valid or ``core_rst``.
+After a core reset it counts nothing until it has seen a pair with the marker low, and the
+next pair with the marker high becomes pair 0 and sets ``aligned``. From then on every pair
+counts, written or dropped.
 
 * Pair p goes to ring word p mod 128, bits 0 to 39 from ``smp_data`` and bit 40 from
   ``smp_pilot``. Bit 6 of the word address selects the macro.
 * The pair count is kept modulo 1024. All comparisons with the frame number are made in
   that width as signed differences.
-* A pair is taken straight from the pins into the macro, so the input path is the pin delay
-  (0.41 ns), an AND of the enables, and the macro setup.
+* The ring write port is driven from the input registers and the writer's state, so no
+  path runs from a pin to the macros. The input path is the pin delay (0.41 ns) into a
+  flop.
 
 Overrun rule
 ~~~~~~~~~~~~
 
 The oldest pair still needed is 32n+16 while frame n is in frame cycles 0 to 191, and
 32(n+1)+16 from frame cycle 192 on, through any wait that follows. Before frame 0 it is
-pair 16. The frame cycle that counts is the one ending at the pair's edge. A pair at least
-128 ahead of the oldest needed pair is dropped, the word keeps its contents, and the sticky
-``overrun`` bit is set.
+pair 16. The frame cycle that counts is the one ending at the pair's write edge. A pair at
+least 128 ahead of the oldest needed pair is dropped, the word keeps its contents, and the
+sticky ``overrun`` bit is set.
 
 With a schedule that started on time, pair 32n+144 may arrive up to 520 - 3 - 192 = 325
 cycles before its ideal time without a drop. Lateness of the schedule uses the same margin,
@@ -74,10 +82,11 @@ The sequencer has two states, running a frame (``adv`` high, frame cycle 0 to 25
 waiting (``adv`` low). It waits with the frame cycle at 255 and the frame number at the last
 frame started, or at -1 before frame 0, so both states use one counter.
 
-* Frame n+1 needs pair 32(n+1)+79. If that pair's edge is e, the frame's cycle 0 ends at edge
-  e+3 at the earliest. When the pair was in time, frame n+1 follows frame n directly.
-* The readiness of the next window is registered. This gives the three-edge start delay and
-  keeps the comparison off the read-address path.
+* Frame n+1 needs pair 32(n+1)+79. If that pair is in cycle e, it is written at edge e+1,
+  and the frame's cycle 0 ends at edge e+4 at the earliest. When the pair was in time,
+  frame n+1 follows frame n directly.
+* The readiness of the next window is registered. This gives the three edges from the write
+  to the frame start and keeps the comparison off the read-address path.
 * A wait that follows a frame sets the sticky ``underrun`` bit. The wait before frame 0 does
   not.
 * At the exact input rate, frame n+1 is ready in frame n's last cycle with no cycle to spare,

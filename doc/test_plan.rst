@@ -24,11 +24,12 @@ time beside frame time.
 * Each core reset starts a new epoch. Pairs are taken from the fourth clk edge after the
   bench raises ``rst_n``, and alignment, pair numbering, the engine's estimate, the phase
   loops and the bank select restart. The input ring keeps its contents.
-* Frame 0 starts 3 cycles after the valid cycle of pair 79, and frame n+1 at the later of
-  the end of frame n and 3 cycles after the valid cycle of pair 16+32(n+1)+63. Frame time
-  maps to wall time through these starts.
+* The input registers write a pair into the ring one cycle after its valid cycle. Frame 0
+  starts 4 cycles after the valid cycle of pair 79, and frame n+1 at the later of the end
+  of frame n and 4 cycles after the valid cycle of pair 16+32(n+1)+63. Frame time maps to
+  wall time through these starts.
 * A pair is dropped when it is 128 or more ahead of the oldest pair still needed at its
-  valid cycle. A window reads the last pair written to each word, so a dropped pair reads
+  write cycle. A window reads the last pair written to each word, so a dropped pair reads
   as the pair 128 before it.
 * Window n is transformed, multiplied by the bank that is active at its slot C and
   inverted. The demap takes its parameters from the configuration at the wall cycle of

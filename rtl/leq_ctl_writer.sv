@@ -1,4 +1,4 @@
-// Input-ring writer: alignment, pair numbering and the overrun rule.
+// Input-ring writer: input registers, alignment, pair numbering and the overrun rule.
 module leq_ctl_writer (
   input  logic        clk,
   input  logic        core_rst,
@@ -17,23 +17,43 @@ module leq_ctl_writer (
 
   import leq_pkg::*;
 
-  logic       writer_clk;
-  logic       seen_low;
-  logic       first_pair;
-  logic       counted;
+  logic        sample_valid;
+  logic [39:0] sample_data;
+  logic        sample_pilot;
+  logic        writer_clk;
+  logic        seen_low;
+  logic        first_pair;
+  logic        counted;
   logic signed [9:0] lead;            // pair_count less the oldest needed pair
-  logic       drop;
+  logic        drop;
+
+  // INPUT REGISTERS
+  // The sample pins are registered on the free clock before any logic, to keep the writer and
+  // the macro's setup and hold off the input paths. Valid clears in reset, so nothing is
+  // written in the first cycle after it.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= smp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_data <= smp_data;
+    sample_pilot <= smp_pilot;
+  end
 
   // GATED CLOCK
   leq_icg u_icg (
     .clk       (clk),
-    .enable    (smp_valid | core_rst),
+    .enable    (sample_valid | core_rst),
     .scan_en   (scan_en),
     .gated_clk (writer_clk)
   );
 
   // ALIGNMENT
-  assign first_pair = ~aligned & seen_low & smp_pilot;
+  assign first_pair = ~aligned & seen_low & sample_pilot;
   assign counted = aligned | first_pair;
 
   // OVERRUN RULE
@@ -43,9 +63,9 @@ module leq_ctl_writer (
   assign drop = lead >= 10'sd128;
 
   // RING WRITE
-  assign ring_write_en = smp_valid & ~core_rst & counted & ~drop;
+  assign ring_write_en = sample_valid & ~core_rst & counted & ~drop;
   assign ring_write_addr = pair_count[6:0];
-  assign ring_write_data = {23'd0, smp_pilot, smp_data};
+  assign ring_write_data = {23'd0, sample_pilot, sample_data};
 
   // WRITER STATE
   // The gate opens only for a valid pair or during reset, so no valid term is needed here.
@@ -56,7 +76,7 @@ module leq_ctl_writer (
       pair_count <= '0;
       overrun <= 1'b0;
     end else begin
-      if (~smp_pilot) begin
+      if (~sample_pilot) begin
         seen_low <= 1'b1;
       end
       if (first_pair) begin

@@ -21,7 +21,8 @@ SLOT_C_END = 192
 SYMBOLS = 16
 FIRST_KEPT = 16
 DEMAP_START = DEMAP_OFFSET - FRAME_CYCLES
-FRAME_START_DELAY = 3          # a frame starts 3 cycles after the edge that brings its last pair
+WRITE_DELAY = 1                # the input registers write a pair one edge after its valid cycle
+FRAME_START_DELAY = 3          # a frame starts 3 cycles after the edge that writes its last pair
 
 # Frame-time cycles from the read of symbol 15 of window a to the phase capture reaching
 # the engine. Events keep 64 cycles from this latch, so a few cycles either way are harmless.
@@ -117,7 +118,7 @@ class Model:
         first = bisect.bisect_left(self.cycles, epoch.up)
         seen_low = False
         for index in range(first, len(self.words)):
-            if epoch.stop is not None and self.cycles[index] >= epoch.stop:
+            if epoch.stop is not None and self.cycles[index] + WRITE_DELAY >= epoch.stop:
                 return None
             marker = (self.words[index] >> 40) & 1
             if not marker:
@@ -126,16 +127,16 @@ class Model:
                 return index
         return None
 
-    def _frames(self, epoch, valid):
+    def _frames(self, epoch, written):
         # frame n needs pair 16 + 32n + 63; drops follow the frames already started
         frames = epoch.frames
-        dropped = [False] * len(valid)
-        for pair, cycle in enumerate(valid):
+        dropped = [False] * len(written)
+        for pair, cycle in enumerate(written):
             while True:
                 need = ALIGN_OFFSET + WINDOW_STEP * len(frames) + WINDOW_PAIRS - 1
                 if need >= pair:
                     break
-                start = valid[need] + FRAME_START_DELAY
+                start = written[need] + FRAME_START_DELAY
                 if frames:
                     start = max(start, frames[-1] + FRAME_CYCLES)
                 frames.append(start)
@@ -148,9 +149,9 @@ class Model:
                 epoch.first_drop = cycle
         while True:
             need = ALIGN_OFFSET + WINDOW_STEP * len(frames) + WINDOW_PAIRS - 1
-            if need >= len(valid):
+            if need >= len(written):
                 break
-            start = valid[need] + FRAME_START_DELAY
+            start = written[need] + FRAME_START_DELAY
             if frames:
                 start = max(start, frames[-1] + FRAME_CYCLES)
             frames.append(start)
@@ -183,10 +184,10 @@ class Model:
         if base is None:
             return epoch
         epoch.align_sample = base
-        epoch.aligned_at = self.cycles[base]
+        epoch.aligned_at = self.cycles[base] + WRITE_DELAY
         last = len(self.words) if stop is None else bisect.bisect_left(self.cycles, stop + 2000)
-        valid = self.cycles[base:last]
-        self._frames(epoch, valid)
+        written = [cycle + WRITE_DELAY for cycle in self.cycles[base:last]]
+        self._frames(epoch, written)
 
         engine = eng.Engine()
         demap = dmp.Demap()
@@ -283,12 +284,12 @@ class Model:
                 pending[a] = coefficients
 
         # ring words keep their contents across a core reset
-        last_written = len(valid) if stop is None else bisect.bisect_left(valid, stop - 1)
+        last_written = len(written) if stop is None else bisect.bisect_left(written, stop - 1)
         for pair in range(last_written):
             if not epoch.dropped[pair]:
                 self.ring_memory[pair % RING_WORDS] = self.words[base + pair]
         if stop is not None:
-            for pair in range(last_written, bisect.bisect_left(valid, stop + 2)):
+            for pair in range(last_written, bisect.bisect_left(written, stop + 2)):
                 self.ring_memory[pair % RING_WORDS] = None
 
         # a hold anywhere between two reads and their outputs breaks the stretch

@@ -138,6 +138,9 @@ module tb_ctl;
   // modular arithmetic of the RTL.
   int          cycle = 0;
   bit          core_rst_last = 0;
+  bit          sample_valid = 0;          // input registers
+  logic [39:0] sample_data;
+  bit          sample_pilot;
   logic [40:0] shadow [0:127];
   int          valid_cycle [0:MaxPairs-1];
   logic [15:0] window_mask [0:63];
@@ -266,10 +269,10 @@ module tb_ctl;
       end
 
       // input-ring writer
-      if (smp_valid) begin
-        if (!ref_aligned && ref_seen_low && smp_pilot) begin
+      if (sample_valid) begin
+        if (!ref_aligned && ref_seen_low && sample_pilot) begin
           ref_aligned = 1;
-        end else if (!ref_aligned && !smp_pilot) begin
+        end else if (!ref_aligned && !sample_pilot) begin
           ref_seen_low = 1;
         end
         if (ref_aligned) begin
@@ -279,7 +282,7 @@ module tb_ctl;
             ref_overrun = 1;
             pairs_dropped_by_overrun = pairs_dropped_by_overrun + 1;
           end else begin
-            shadow[ref_pairs % 128] = {smp_pilot, smp_data};
+            shadow[ref_pairs % 128] = {sample_pilot, sample_data};
           end
           ref_pairs = ref_pairs + 1;
         end
@@ -311,6 +314,9 @@ module tb_ctl;
     end
 
     core_rst_last = core_rst;
+    sample_valid = core_rst === 1'b0 && smp_valid;
+    sample_data = smp_data;
+    sample_pilot = smp_pilot;
     ref_status = {5'(NumRegs), eng_cycles, 8'(ref_dropped), 8'(ref_missed), 8'(ref_updates),
                   ref_underrun, ref_overrun, ref_aligned};
     if (ref_status != last_status) begin
