@@ -116,6 +116,46 @@ SDFH has only an inverted output, so the shifted data inverts at every stage. Th
 listed in ``build/flow/scan_chains.txt``. With the current RTL they hold about 7,300 flops,
 some 470 a chain in the clk domain and about 200 in chain 15.
 
+Clock tree
+~~~~~~~~~~
+
+Every switching port gets a buffer beside its pin before the tree is built. The tree is
+OpenROAD's, with a BUFx12f root, BUFx4 to BUFx12f in the tree, a buffer at least every
+40 um of trunk and level balancing across the clock gates. Clock wires are estimated on M5,
+whose resistance is about a third of the platform's average.
+
+Most of clk runs behind ten clock gates (the transform, butterfly, engine, demap and
+control each have at least one), and only 159 registers are on the free-running tree. The
+tree builder balances each gated branch on its own: the branches came out up to 150 ps
+apart at SS while each held its registers within about 20 ps. ``flow/clock_balance.tcl``
+therefore measures the mean clock arrival behind every gate and every macro clock pin at SS,
+takes the latest gate or the free-running registers as the target, and puts a chain of
+BUFx6f ahead of each early gate. Macros are aimed 30 ps ahead of the target, because
+their clock-to-output is long. A first round is sized with a long buffer delay so that it
+stays short, and up to two more rounds use the delay per buffer just measured.
+
+The register files and SRAMs stay on the tree that the builder gives them. Taking their
+clock pins off before the build and joining them to the register tree afterwards failed
+here: only the 159 free-running registers form that tree, its leaves lie far from most
+macros, and the long leaf nets clocked the macros 350 ps late.
+
+After the tree, the constraints are read again, so that the port budgets count from the
+registers' mean arrival, and setup and then hold are repaired with both corners loaded. The
+hold buffers (HB1 to HB4) are allowed from this stage on, with a hold margin of 8 ps. The
+flow leaves ``scan_en`` free, so the shift paths from each scan cell to the next get their
+hold repaired as well.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M7 and the clock on M4 to M7. M8 and M9 belong to the chip grid.
+Global routing keeps back 35% of M2, 30% of M3 and 25% of M4 to M7 for the detailed router.
+Setup and hold are repaired again on global-route parasitics. Filler and decoupling cells
+close the rows before detailed routing, so that the router sees them. The technology LEF
+states no antenna rules, so antenna repair finds nothing to do. The GDS merges the routed
+DEF with the kit's cell layouts. The register files and SRAMs have no layout in the kit and
+remain empty cells in it.
+
 Checks
 ~~~~~~
 

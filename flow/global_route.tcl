@@ -13,15 +13,16 @@ set_global_routing_layer_adjustment M4-M7 0.25
 global_route -congestion_report_file $::env(BUILD)/7_1_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
+# The repaired placement is routed again from the start: the incremental mode stopped on this
+# design with GRT-0229, an edge usage of 65535.
 timing_setup routed
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_last_gasp
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(BUILD)/7_1_congestion_incremental.rpt
+global_route -congestion_report_file $::env(BUILD)/7_1_congestion_repaired.rpt
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so this finds nothing; it runs so that a
