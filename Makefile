@@ -202,7 +202,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-signoff:
-	signoff run signoff/lichen_eq.toml --only lock,design,bench,mutants -j 6
+	signoff run signoff/lichen_eq.toml --only lock,design,bench,coverage,mutants -j 6
 
 ci-place: place
 

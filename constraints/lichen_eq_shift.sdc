@@ -12,10 +12,14 @@ set_load 10 [all_outputs]
 source constraints/lichen_eq_common.sdc
 
 # FUNCTIONAL STREAMS
-# Shift and capture run at 100 MHz, where the sample and LLR budgets of func leave over 9 ns of
-# room. Those ports are timed in func alone.
-set_false_path -from [get_ports {smp_valid smp_data[*] smp_pilot}]
-set_false_path -to [get_ports {llr_valid llr_data[*]}]
+# Capture at 100 MHz takes the sample pins and drives the LLR pins too, so they keep a bound
+# here, held like the other 100 MHz interface on the south edge.
+set sample_ports [get_ports {smp_valid smp_data[*] smp_pilot}]
+set_input_delay {*}$core_arrival -max 4000 $sample_ports
+set_input_delay {*}$core_arrival -min 0 $sample_ports
+set llr_ports [get_ports {llr_valid llr_data[*]}]
+set_output_delay {*}$core_arrival -max 4000 $llr_ports
+set_output_delay {*}$core_arrival -min 0 $llr_ports
 
 # SCAN ENABLE
 set_input_delay {*}$core_arrival -max 4000 [get_ports scan_en]

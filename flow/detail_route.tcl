@@ -6,15 +6,22 @@ timing_setup propagated
 # FILL
 # Filler and decoupling cells close every row before the router runs, so that their shapes are
 # routed around rather than added under finished wires.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Each threshold flavour needs fillers of its own implant.
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-# Signals stay on M2 to M7; M8 and M9 belong to the chip grid. The keep-out's M1 to M5
-# obstruction is in the database, so the router leaves it clear.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $::env(BUILD)/7_2_route_drc.rpt -output_maze $::env(BUILD)/7_2_maze.log \
+# Signals stay on M2 to M7 (set_routing_layers in the timing set-up); M8 and M9 belong to the
+# chip grid. The keep-out's M1 to M5 obstruction is in the database, so the router leaves it
+# clear.
+detailed_route -output_drc $::env(BUILD)/7_2_route_drc.rpt -output_maze $::env(BUILD)/7_2_maze.log \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(BUILD)/7_2_antenna.rpt
 
