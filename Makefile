@@ -100,11 +100,13 @@ place: $(BUILD)/5_3_detail_place.odb
 
 # CLOCK TREE
 $(BUILD)/6_cts.sig: $(BUILD)/5_3_detail_place.odb FORCE
-	$(call signature,$(BUILD)/5_3_detail_place.odb flow/cts.tcl flow/clock_balance.tcl flow/timing_setup.tcl flow/libraries.tcl $(SDC_FILES),)
+	$(call signature,$(BUILD)/5_3_detail_place.odb flow/cts.tcl flow/clock_balance.tcl flow/shift_hold.tcl flow/timing_setup.tcl flow/libraries.tcl $(SDC_FILES),)
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.sig
-	$(OPENROAD) -log $(BUILD)/6_cts.log flow/cts.tcl
-	cat $(BUILD)/6_cts.rpt
+	$(OPENROAD) -log $(BUILD)/6_1_cts.log flow/cts.tcl
+	cat $(BUILD)/6_1_cts.rpt
+	$(OPENROAD) -log $(BUILD)/6_2_shift_hold.log flow/shift_hold.tcl
+	cat $(BUILD)/6_2_shift_hold.rpt
 
 cts: $(BUILD)/6_cts.odb
 

@@ -37,5 +37,5 @@ check_placement -verbose
 
 global_connect
 estimate_parasitics -placement
-timing_report $::env(BUILD)/6_cts
-write_db $::env(BUILD)/6_cts.odb
+timing_report $::env(BUILD)/6_1_cts
+write_db $::env(BUILD)/6_1_cts.odb

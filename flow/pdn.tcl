@@ -24,7 +24,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # MACRO GRIDS
 # The macros' supply pins are M4 stripes: the core's M5 straps cross them and take vias down.
+# A register file is only 6 to 8 um wide, so the core's 5.4 um M5 pitch crossed it with one
+# strap of each net, and the static drop at those macros reached 10%. Their own M5 straps run at
+# a fifth of that pitch.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078

@@ -71,7 +71,7 @@ close $constraints
 abc -D $::env(SYNTH_CLOCK_PS) {*}$liberty {*}$dont_use -constr $out/abc.constr
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 
 # UNIT REPORT
 tee -o $out/synth_units.txt stat -top lichen_eq {*}$liberty {*}$macro_liberty

@@ -46,7 +46,7 @@ proc timing_report {prefix} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     incr cells
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
   }
