@@ -220,9 +220,8 @@ clean:
 	rm -rf $(BUILD)
 
 # LAYOUT PICTURE
-picture: $(PLACED)
-	echo "read_db $(PLACED); write_def $(BUILD)/placed.def" | $(OPENROAD) > $(BUILD)/picture.log
-	$(PYTHON_EXE) scripts/placement_picture.py $(BUILD)/placed.def runs/placement.png
+picture: $(FINAL_ODB)
+	$(PYTHON_EXE) scripts/placement_picture.py $(BUILD)/final.def runs/layout.png
 
 # SHELL SET-UP
 # Prints the flow's settings as shell exports, for an OpenROAD session by hand:

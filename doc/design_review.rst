@@ -43,7 +43,7 @@ First review
      - Flops behind closed clock gates miss the synchronous reset.
      - A synchronized reset forces every gate enable of its domain on.
      - ``core_reset``, ``resets_min``; gate-level runs from random starts
-     - partly
+     - covered
    * - R5
      - serious
      - A toggle crossing carries no state across a reset.
@@ -55,13 +55,13 @@ First review
      - Frame 0 inverts unwritten bin RAM; the first update smooths into power-up contents.
      - Frame 0 after its window is complete; window -1 sends nothing; first update unsmoothed.
      - ``core_reset``, ``align``; gate-level runs from random starts
-     - partly
+     - covered
    * - R7
      - serious
      - scan_en held at 1 leaves gated flops untimed in shift.
      - func holds scan_en at 0, shift leaves it free with its input delay.
      - sign-off timing in mode shift; scan shift simulation of all chains
-     - open
+     - partly
    * - R8
      - serious
      - Saturating angle sums stop the phase loop.
@@ -84,8 +84,8 @@ First review
      - serious
      - The north band cannot hold the multipliers and the engine.
      - Narrow coefficient channel; multipliers south of it; engine south of its RAMs.
-     - placement run, layout picture and the floorplan check
-     - partly
+     - placement run, layout picture, floorplan check and global route (*Lichen-EQ runs*, r08)
+     - covered
    * - R12
      - minor
      - The size ceiling was taken from 50,000 cells.
@@ -152,18 +152,20 @@ a row reads "partly", this is what is still missing:
 * R3: the workload shows no drop and an update of 1,464 cycles. A refused pair cannot be
   forced from the ports, because pass 1 ends some 3,700 cycles before the next window a,
   so the dropped-pair counter is never seen to count.
-* R4, R6: the reset runs pass on the RTL. The gate-level runs from random starts and all
-  ones need the final netlist, which does not exist yet.
 * R5: ``resets_min`` places resets at four points of a transfer, not at every cycle of
   one, and does not vary the number of transfers before the reset.
 * R8, S2: the carrier offset is 5 kHz, and the loop phases cross the wrap 6 and 14 times.
   At 20 kHz the loops locked 30 degrees off in 2 of 6 channel draws before the first
   bank, so the larger offsets of the review cases are not tested.
-* R11: placement, the layout picture and the floorplan check exist; the congestion map
-  needs global routing, which has not been run.
 * S1: ``align`` and ``core_reset`` show alignment after a reset at two offsets in the pilot
   period, not at all 32.
 * S5: status snapshots reach the ring after a ring reset in ``ring_reset``, but no case
   sets a sticky bit before a ring reset and reads it after.
-* R7 is open until the routed design is timed in mode shift and the scan shift simulation
-  exists.
+* R7: in run r08 the routed design was timed in mode shift, where setup is met and every
+  gated flop is timed, and the scan shift simulation passes through all 16 chains. Hold in
+  shift missed at the scan inputs, which the flow now repairs after the tree, not yet on a
+  routed database.
+
+R4 and R6 are covered by sign-off's gate-level runs of the bench on the final netlist of run
+r08, from three random starts and from all ones. R11 is covered by the same run, whose global
+route had no overflow on any layer.

@@ -1,10 +1,11 @@
 Lichen-EQ runs
 ==============
 
-One line per run that decided something. Slack is setup at SS (func mode, 0.909 ns, 27 ps
-uncertainty, 5% derate) from placement parasitics, before any clock tree, so hold, overflow
-and DRC do not exist yet for these runs. Cells are standard cells after the stage, taps and
-fill aside.
+One line per run that decided something. WNS and TNS are setup at SS in func (0.909 ns,
+27 ps uncertainty, 5% derate), hold is the worst hold slack at FF. Up to r06 they come from
+placement parasitics before any clock tree, r07 from placement parasitics after it, and r08
+from the sign-off run on extracted parasitics. Cells are standard cells after the stage,
+taps, fill and decaps aside. DRC is the router's own count after detailed routing.
 
 ==== ========= =================== ========= ========= ====== ======== ===== ========= ======== =============================
 run  commit    stage reached       WNS (ps)  TNS (ns)  hold   overflow DRC   area um2  cells    record
@@ -14,7 +15,18 @@ r02  5d03191   detailed placement  -91.7     -26.5     n/a    n/a      n/a   10,
 r03  7a238e4   detailed placement  -53.5     -4.9      n/a    n/a      n/a   10,519    77,872   `r03_synthesis_target.rst`
 r04  538ace7   detailed placement  -55.7     -4.3      n/a    n/a      n/a   10,513    77,708   `r04_reciprocal.rst`
 r05  69cc902   detailed placement  -55.2     -3.1      n/a    n/a      n/a   10,541    77,856   `r05_repair_cells.rst`
+r06  37d6bb7   detailed placement  -22.1     -0.9      n/a    n/a      n/a   10,386    76,892   `r06_multiplier_fanout.rst`
+r07  2882bd3   clock tree          -12.3     -0.0      -15.0  n/a      n/a   10,988    81,164   `r07_clock_tree.rst`
+r08  25ebce4   GDS and sign-off    -13.7     -0.0      -19.3  0        0     11,004    81,269   `r08_first_full_pass.rst`
 ==== ========= =================== ========= ========= ====== ======== ===== ========= ======== =============================
 
 The area of r01 is the scan netlist's standard-cell area at the floorplan, before repair.
-The layout picture of the latest placement is ``placement.png``.
+The TNS of r07 and r08 is -13.3 ps and -32.4 ps. The layout picture of the latest routed
+database is ``layout.png`` (run r08), made by ``make picture``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 05f189a, which registers the sample inputs at the boundary.
+After freeze an RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit message.

@@ -8,64 +8,90 @@ phase of each polarization and sends 5-bit max-log LLRs for 16APSK or 32APSK. It
 flat ASAP7 block, `lichen_eq`, with nine SRAM macros, for 1.1 GHz at the slow corner
 (0.63 V, 100 C).
 
-![Placed block](runs/placement.png)
+![Routed block](runs/layout.png)
 
-Placed block after detailed placement (run r05): macros dark, the process-monitor keep-out
-pink, registers coloured by unit (transform blue, butterfly orange, engine green, phase and
-demap red, control purple, ring brown), other cells grey.
+Routed block (run r08): macros dark, the process-monitor keep-out pink, registers coloured
+by unit (transform blue, butterfly orange, engine green, phase and demap red, control
+purple, ring brown), other cells and fill grey.
 
-**Status: not signed off.** The design is placed, not yet routed. Figures below come from
-commit 69cc902 (bench and placement run r05) unless a row names another run.
+**Status: not signed off.** The block has been routed to GDS once and has had one whole
+sign-off run (run r08), which failed on the items listed below. The RTL is frozen at commit
+05f189a. Layout figures come from run r08, whose RTL is that of commit 37d6bb7 (the sample
+inputs not yet registered) and whose flow is that of commit 25ebce4. Bench figures come from
+commit 05f189a.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.1 GHz (0.909 ns) at SS | WNS -55.2 ps, TNS -3.1 ns after detailed placement, no clock tree | run r05 |
-| register ring clock | 100 MHz, asynchronous | constrained; not yet timed on a layout | |
-| scan shift | 100 MHz, 16 chains | 16 chains stitched (15 on clk, 1 on ring_clk); shift mode not yet timed | run r05 |
-| sample input delay | 410 ps | constrained; checked by `signoff --early` | CI |
-| LLR output delay | 500 ps | constrained; checked by `signoff --early` | CI |
-| ring delays | 4.0 ns | constrained; checked by `signoff --early` | CI |
-| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um, 54.3% at the floorplan, 56.9% after placement | run r05 |
-| keep-out | 20 x 20 um, centred, 40% up, no cells, no M1-M5 | placement and M1-M5 routing blockage, rows and rails cut; floorplan check | run r05 |
-| signal layers | M1 to M7 | routing not yet run | |
-| static IR drop | 3% per rail | not yet run | |
-| SLVT share | at most 32% of cells | 9.6% after placement | run r05 |
-| cells | about 50,000 (ceiling 100,050) | 70,238 after synthesis (66,160 logic cells), engine register file at 12 entries | run r05 |
+| core clock | 1.1 GHz (0.909 ns) at SS | setup -13.7 ps at SS over 5 endpoints, extracted | sign-off, run r08 |
+| hold | every corner, both modes | func -19.3 ps at FF (48 endpoints, sample ports into the input ring); shift -76.8 ps at SS (28, scan_in into each chain) | sign-off, run r08 |
+| register ring clock | 100 MHz, asynchronous | met in func and shift; crossings bounded to 1.8 ns | sign-off, run r08 |
+| scan shift | 100 MHz, 16 chains | 16 chains shift a pattern end to end in gate simulation (15 on clk, 1 on ring_clk) | own script, run r08 |
+| sample input delay | 410 ps | inside the setup figure above; the port registers' clock check passes | sign-off, run r08 |
+| LLR output delay | 500 ps | met | sign-off, run r08 |
+| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um, 54.3% at the floorplan, 59.7% routed (own count) | run r08 |
+| keep-out | 20 x 20 um, centred, 40% up, no cells, no M1-M5 | placement and M1-M5 routing blockage; floorplan check; routing check passes | run r08 |
+| signal layers | M1 to M7 | routed on M2 to M7, no router violation, no open or short | sign-off, run r08 |
+| static IR drop | 3% per rail | 6.2% VDD, 9.8% VSS at two register files | sign-off, run r08 |
+| SLVT share | at most 32% of cells | 11.3% | own script, run r08 |
+| clock skew | at the registers | clk 169 ps at SS (branches within 31 ps, macros late), 77 ps at FF | own script, run r08 |
+| power | | 114.2 mW on the workload (macros by stated power, an estimate) | sign-off, run r08 |
+| cells | about 50,000 (ceiling 100,050) | 70,341 after synthesis; 81,269 routed; engine register file at 12 entries | run r08 |
 | 64-bin update | within 2,048 cycles (16 entries), 4,096 (12 to 15) | 1,464 cycles at 12 entries | bench, `FIGURE update_cycles` |
 | LLR rate | one X/Y pair per 16 cycles | 16 cycles | bench, `FIGURE llr_interval_cycles` |
-| bit-exact to the model | every narrowing rounds half up, then saturates | 10 of 10 bench cases pass | `signoff --only bench` |
+| bit-exact to the model | every narrowing rounds half up, then saturates | 10 of 10 bench cases pass, on RTL and on the final netlist | sign-off, run r08 |
+
+The design is one flat level, so there is no hierarchy to time flat. Figures that touch the
+register files and SRAMs rest on their typical-only timing views and stated power, and are
+estimates.
 
 ## Closed and open
 
 Closed:
 
 * Specification, interface notes, design review table, Python model and RTL of every unit,
-  at full size.
-* Self-checking top-level testbench with ten cases generated by the model; all pass
-  bit-exactly, and the sign-off command's design, bench, coverage and mutation checks pass.
-* Constraints for modes func and shift, the flow through detailed placement with scan
-  replacement and stitching, the floorplan check and CI.
+  at full size; RTL frozen at commit 05f189a.
+* Self-checking top-level testbench with ten cases generated by the model. All pass
+  bit-exactly. Sign-off's design, bench, coverage (96.7% of lines, 92.1% of branches) and
+  mutation checks pass, and CI runs them.
+* Constraints for modes func and shift, and the flow from synthesis to GDS and hand-off
+  views: scan replacement and stitching, floorplan, power grid, placement, clock tree with
+  balancing across clock gates, routing, fill, extraction and GDS.
+* In run r08, sign-off passed gate-level simulation of the final netlist, equivalence to
+  the synthesized netlist, structure, placement, macros, grid, routing, antenna (the kit has
+  no antenna rules), DRC (64 of 320 windows, stock-block rules aside), LVS (metal traced to
+  pins; the kit has no LVS deck), parasitics, the clock checks, power, corners, SDC,
+  constraints and exceptions.
+* The own scan shift, four-state reset and SLVT scripts pass on the routed netlist.
 
 Open, each listed with its figure in `signoff/pending`:
 
-* Setup at detailed placement is -55.2 ps, in the engine's complex multiplier. The aim
-  before the clock tree is -45 ps or better.
-* No clock tree, hold repair, routing, GDS or hand-off views yet, so every check that
-  needs the routed database is open: timing in both modes, electrical, placement, routing,
-  antenna, power, IR drop, DRC, LVS, equivalence, gate-level simulation, crossings and
-  structure.
+* Setup -13.7 ps at SS and hold in both modes, as in the table. The registered sample
+  inputs (commit 05f189a) and the hold repair in shift (commit 932c6a6) address the hold
+  misses but have not been routed yet.
+* Static IR drop above 3% at the narrow register files; the macro grid has denser M5 straps
+  since commit 932c6a6, not yet routed.
+* Eight pins over the slew limit on the net of a single tie cell; constants get a tie cell
+  each since commit 932c6a6.
+* Sign-off's random-cycle comparison of the final netlist with the RTL reports 855
+  registers and 5 macro inputs that differ; not yet explained. The bench passes on the same
+  netlist and the netlist is proved equal to the synthesized one.
+* The sample ports counted as asynchronous crossings in shift; bounded since commit
+  32a0cac, not yet rerun.
+* Clock skew at the registers is 169 ps at SS against the project's 60 ps aim.
+* No `runs/signoff.csv` yet, so sign-off's record check cannot run.
 * Three mutants survive in every draw. The test plan argues that none of them can change
   the ports.
-* The scan shift simulation through every chain and the four-state reset simulation are
-  not written yet.
 * The phase loop is tested with a 5 kHz carrier offset. At 20 kHz it sometimes locks 30
   degrees off before the first coefficient bank arrives.
+* The top-level bench checks LLR spacing with a margin of four cycles, so it cannot see a
+  one-cycle shift of the whole stream; the control unit bench covers the input registers'
+  latency.
 
 ## Running
 
-The project needs the machine's tools: Yosys with `read_slang`, OpenROAD, Verilator,
+The project needs the machine's tools: Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog,
 Python 3 with NumPy and pytest, the ASAP7 platform under `$FLOW_HOME`, and the sign-off
 command `signoff`, which is the project's sign-off. Only its `SIGNOFF PASS` counts as signed
 off.
@@ -73,8 +99,12 @@ off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | sign-off's lock, design, bench and mutation checks, the flow to detailed placement without timing repair, `signoff --early` on the placed database, the floorplan check, the model tests |
+| `make ci` | sign-off's lock, design, bench, coverage and mutation checks, the flow to detailed placement without timing repair, `signoff --early` on the placed database, the floorplan check, the model tests |
 | `make place` | synthesis, scan replacement, floorplan, power grid, global placement, scan stitching, detailed placement with timing repair, into `build/flow/` |
+| `make final` | the flow on to the clock tree, routing, fill, extraction and `build/flow/final.gds` |
+| `make views` | hand-off views: GDS, abstract LEF, Liberty for SS and FF, netlist, SPEF, SDC |
+| `make signoff` | the whole sign-off run and the project's own scripts (hours; outside CI) |
+| `make check-own-faults` | runs the own scripts on damaged inputs and requires each to fail |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 | `signoff run signoff/lichen_eq.toml` | the whole sign-off run |
 
@@ -92,7 +122,7 @@ stage when the content of its inputs changes.
 | `tests/` | generated bench cases, model tests, floorplan-check tests |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | own checks |
+| `scripts/` | own checks: floorplan, scan shift, four-state reset, SLVT share, utilization, clock skew |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, review, verification and test plan |
 | `runs/` | run table, run records and the layout picture |
