@@ -40,6 +40,19 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["models/fakeram7_64x256.v"]
 
+# SHIFT-MODE PORT BUDGETS
+# Capture at 100 MHz takes the sample pins and drives the LLR pins, so in shift they are held
+# like the other 100 MHz interface on the south edge.
+[[timing.port]]
+name = ["smp_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["llr_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
