@@ -53,7 +53,8 @@ ir                    6.2% on VDD at the output RAM, 9.8% on VSS at the first-st
                       RAM, against 3%
 crossings, shift      the sample ports, false paths in shift, counted as asynchronous
 rtl                   855 of 7,638 registers' next states and 5 macro inputs differ in the
-                      random-cycle comparison; 683 RTL registers have no netlist partner
+                      random-cycle comparison; the 683 RTL registers without a netlist
+                      partner are flops that synthesis merged with equal ones
 record                no ``runs/signoff.csv`` yet
 ====================  ===================================================================
 

@@ -75,8 +75,9 @@ Open, each listed with its figure in `signoff/pending`:
 * Eight pins over the slew limit on the net of a single tie cell; constants get a tie cell
   each since commit 932c6a6.
 * Sign-off's random-cycle comparison of the final netlist with the RTL reports 855
-  registers and 5 macro inputs that differ; not yet explained. The bench passes on the same
-  netlist and the netlist is proved equal to the synthesized one.
+  registers and 5 macro inputs that differ. The RTL registers without a partner are flops
+  that synthesis merged with equal ones, which the comparison leaves free. The bench passes
+  on the same netlist and the netlist is proved equal to the synthesized one.
 * The sample ports counted as asynchronous crossings in shift; bounded since commit
   32a0cac, not yet rerun.
 * Clock skew at the registers is 169 ps at SS against the project's 60 ps aim.
