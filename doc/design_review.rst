@@ -161,10 +161,10 @@ a row reads "partly", this is what is still missing:
   period, not at all 32.
 * S5: status snapshots reach the ring after a ring reset in ``ring_reset``, but no case
   sets a sticky bit before a ring reset and reads it after.
-* R7: in run r08 the routed design was timed in mode shift, where setup is met and every
+* R7: in runs r08 and r09 the routed design was timed in mode shift, where setup is met and every
   gated flop is timed, and the scan shift simulation passes through all 16 chains. Hold in
-  shift missed at the scan inputs, which the flow now repairs after the tree, not yet on a
-  routed database.
+  shift misses by 16.4 ps at one scan input in r09 (76.8 ps at 28 endpoints in r08, before
+  the flow repaired hold in shift).
 
 R4 and R6 are covered by sign-off's gate-level runs of the bench on the final netlist of run
 r08, from three random starts and from all ones. R11 is covered by the same run, whose global

@@ -10,37 +10,36 @@ flat ASAP7 block, `lichen_eq`, with nine SRAM macros, for 1.1 GHz at the slow co
 
 ![Routed block](runs/layout.png)
 
-Routed block (run r08): macros dark, the process-monitor keep-out pink, registers coloured
+Routed block (run r09): macros dark, the process-monitor keep-out pink, registers coloured
 by unit (transform blue, butterfly orange, engine green, phase and demap red, control
 purple, ring brown), other cells and fill grey.
 
-**Status: not signed off.** The block has been routed to GDS once and has had one whole
-sign-off run (run r08), which failed on the items listed below. The RTL is frozen at commit
-05f189a. Layout figures come from run r08, whose RTL is that of commit 37d6bb7 (the sample
-inputs not yet registered) and whose flow is that of commit 25ebce4. Bench figures come from
-commit 05f189a.
+**Status: not signed off.** The frozen RTL (commit 05f189a) has been routed to GDS and has
+had a whole sign-off run (run r09, flow of commit 533e82a), which passed 23 checks and
+missed on the items below. All figures come from run r09 unless a row names another source.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.1 GHz (0.909 ns) at SS | setup -13.7 ps at SS over 5 endpoints, extracted | sign-off, run r08 |
-| hold | every corner, both modes | func -19.3 ps at FF (48 endpoints, sample ports into the input ring); shift -76.8 ps at SS (28, scan_in into each chain) | sign-off, run r08 |
-| register ring clock | 100 MHz, asynchronous | met in func and shift; crossings bounded to 1.8 ns | sign-off, run r08 |
-| scan shift | 100 MHz, 16 chains | 16 chains shift a pattern end to end in gate simulation (15 on clk, 1 on ring_clk) | own script, run r08 |
-| sample input delay | 410 ps | inside the setup figure above; the port registers' clock check passes | sign-off, run r08 |
-| LLR output delay | 500 ps | met | sign-off, run r08 |
-| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um, 54.3% at the floorplan, 59.7% routed (own count) | run r08 |
-| keep-out | 20 x 20 um, centred, 40% up, no cells, no M1-M5 | placement and M1-M5 routing blockage; floorplan check; routing check passes | run r08 |
-| signal layers | M1 to M7 | routed on M2 to M7, no router violation, no open or short | sign-off, run r08 |
-| static IR drop | 3% per rail | 6.2% VDD, 9.8% VSS at two register files | sign-off, run r08 |
-| SLVT share | at most 32% of cells | 11.3% | own script, run r08 |
-| clock skew | at the registers | clk 169 ps at SS (branches within 31 ps, macros late), 77 ps at FF | own script, run r08 |
-| power | | 114.2 mW on the workload (macros by stated power, an estimate) | sign-off, run r08 |
-| cells | about 50,000 (ceiling 100,050) | 70,341 after synthesis; 81,269 routed; engine register file at 12 entries | run r08 |
+| core clock | 1.1 GHz (0.909 ns) at SS | setup -8.6 ps at SS over 5 endpoints (18.4 ps in all), extracted | sign-off |
+| hold | every corner, both modes | met in func; shift -16.4 ps at SS at one scan input | sign-off |
+| register ring clock | 100 MHz, asynchronous | met in func and shift; crossings bounded to 1.8 ns | sign-off |
+| scan shift | 100 MHz, 16 chains | timed in shift; 16 chains shift a pattern end to end in gate simulation (15 on clk, 1 on ring_clk) | sign-off, own script |
+| sample input delay | 410 ps | met; inputs registered at the west edge | sign-off |
+| LLR output delay | 500 ps | met | sign-off |
+| port registers' clock | near the mean arrival | met | sign-off clocks check |
+| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um, 54.3% at the floorplan, 60.5% routed (own count) | floorplan report, own script |
+| keep-out | 20 x 20 um, centred, 40% up, no cells, no M1-M5 | placement and M1-M5 routing blockage; floorplan check and routing check pass | CI, sign-off |
+| signal layers | M1 to M7 | routed on M2 to M7, no router violation, no open or short | sign-off |
+| static IR drop | 3% per rail | 5.3% VDD, 6.6% VSS, at two register files on the die's edges | sign-off |
+| SLVT share | at most 32% of cells | 11.1% | own script |
+| clock skew | at the registers | clk 158.7 ps at SS, 74.3 ps at FF | own script |
+| power | | 114.4 mW on the workload (macros by stated power, an estimate) | sign-off |
+| cells | about 50,000 (ceiling 100,050) | 71,124 after synthesis; 83,687 routed; engine register file at 12 entries | sign-off |
 | 64-bin update | within 2,048 cycles (16 entries), 4,096 (12 to 15) | 1,464 cycles at 12 entries | bench, `FIGURE update_cycles` |
 | LLR rate | one X/Y pair per 16 cycles | 16 cycles | bench, `FIGURE llr_interval_cycles` |
-| bit-exact to the model | every narrowing rounds half up, then saturates | 10 of 10 bench cases pass, on RTL and on the final netlist | sign-off, run r08 |
+| bit-exact to the model | every narrowing rounds half up, then saturates | 10 of 10 bench cases pass, on the RTL and on the synthesized and final netlists | sign-off |
 
 The design is one flat level, so there is no hierarchy to time flat. Figures that touch the
 register files and SRAMs rest on their typical-only timing views and stated power, and are
@@ -57,31 +56,24 @@ Closed:
   mutation checks pass, and CI runs them.
 * Constraints for modes func and shift, and the flow from synthesis to GDS and hand-off
   views: scan replacement and stitching, floorplan, power grid, placement, clock tree with
-  balancing across clock gates, routing, fill, extraction and GDS.
-* In run r08, sign-off passed gate-level simulation of the final netlist, equivalence to
-  the synthesized netlist, structure, placement, macros, grid, routing, antenna (the kit has
-  no antenna rules), DRC (64 of 320 windows, stock-block rules aside), LVS (metal traced to
-  pins; the kit has no LVS deck), parasitics, the clock checks, power, corners, SDC,
-  constraints and exceptions.
+  balancing across clock gates, hold repair in both modes, routing, fill, extraction and GDS.
+* In run r09, sign-off passed gate-level simulation, equivalence, structure, crossings,
+  placement, macros, grid, routing, power, DRC (64 of 320 windows, stock-block rules aside),
+  LVS (metal traced to pins; the kit has no LVS deck), parasitics, clocks, electrical,
+  corners, SDC, constraints and exceptions. The kit has no antenna rules.
 * The own scan shift, four-state reset and SLVT scripts pass on the routed netlist.
 
 Open, each listed with its figure in `signoff/pending`:
 
-* Setup -13.7 ps at SS and hold in both modes, as in the table. The registered sample
-  inputs (commit 05f189a) and the hold repair in shift (commit 932c6a6) address the hold
-  misses but have not been routed yet.
-* Static IR drop above 3% at the narrow register files; the macro grid has denser M5 straps
-  since commit 932c6a6, not yet routed.
-* Eight pins over the slew limit on the net of a single tie cell; constants get a tie cell
-  each since commit 932c6a6.
+* Setup -8.6 ps at SS over five endpoints in the butterfly, and one scan input 16.4 ps short
+  of hold in shift. Both are left for an ECO on the routed database.
+* Static IR drop of 5.3% and 6.6% at the two FFT register files on the die's edges, against
+  3%.
 * Sign-off's random-cycle comparison of the final netlist with the RTL reports 855
   registers and 5 macro inputs that differ. The RTL registers without a partner are flops
   that synthesis merged with equal ones, which the comparison leaves free. The bench passes
   on the same netlist and the netlist is proved equal to the synthesized one.
-* The sample ports counted as asynchronous crossings in shift; bounded since commit
-  32a0cac, not yet rerun.
-* Clock skew at the registers is 169 ps at SS against the project's 60 ps aim.
-* No `runs/signoff.csv` yet, so sign-off's record check cannot run.
+* Clock skew at the registers is 158.7 ps at SS against the project's 60 ps aim.
 * Three mutants survive in every draw. The test plan argues that none of them can change
   the ports.
 * The phase loop is tested with a 5 kHz carrier offset. At 20 kHz it sometimes locks 30
