@@ -29,7 +29,7 @@ missed on the items below. All figures come from run r09 unless a row names anot
 | sample input delay | 410 ps | met; inputs registered at the west edge | sign-off |
 | LLR output delay | 500 ps | met | sign-off |
 | port registers' clock | near the mean arrival | met | sign-off clocks check |
-| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um, 54.3% at the floorplan, 60.5% routed (own count) | floorplan report, own script |
+| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um, 54.6% at the floorplan, 60.5% routed (own count) | floorplan report, own script |
 | keep-out | 20 x 20 um, centred, 40% up, no cells, no M1-M5 | placement and M1-M5 routing blockage; floorplan check and routing check pass | CI, sign-off |
 | signal layers | M1 to M7 | routed on M2 to M7, no router violation, no open or short | sign-off |
 | static IR drop | 3% per rail | 5.3% VDD, 6.6% VSS, at two register files on the die's edges | sign-off |
