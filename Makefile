@@ -11,7 +11,7 @@ export BUILD FLOW_HOME TECH_LEF CELL_LEFS MACRO_LEFS MACROS MACRO_LIBS SLOW_LIBS
 export SCAN_CHAINS RING_CHAIN ASPECT CORE_UTILIZATION CORE_MARGIN KEEPOUT_SIZE KEEPOUT_HEIGHT_FRACTION
 export MACRO_HALO MACRO_CHANNEL TAP_DISTANCE PDN_M7_PITCH PLACE_DENSITY REPAIR_TIMING THREADS
 
-.PHONY: env all synth scan floorplan pdn global_place place cts global_route route final views signoff picture check check-faults check-own check-own-faults ci ci-signoff ci-place ci-early ci-check ci-pytest clean
+.PHONY: env all synth scan floorplan pdn global_place place cts global_route route eco final views signoff picture check check-faults check-own check-own-faults ci ci-signoff ci-place ci-early ci-check ci-pytest clean
 all: final
 
 # STAGE SIGNATURES
@@ -124,8 +124,17 @@ $(BUILD)/7_2_detail_route.sig: $(BUILD)/7_1_global_route.odb FORCE
 $(BUILD)/7_2_detail_route.odb: $(BUILD)/7_2_detail_route.sig
 	$(OPENROAD) -log $(BUILD)/7_2_detail_route.log flow/detail_route.tcl
 
+# ECO ON THE ROUTED DATABASE
+# The last setup misses are repaired on extracted wires and only the touched nets rerouted.
+$(BUILD)/7_3_eco.sig: $(BUILD)/7_2_detail_route.odb FORCE
+	$(call signature,$(BUILD)/7_2_detail_route.odb flow/eco.tcl flow/libraries.tcl $(SDC_FILES),)
+
+$(BUILD)/7_3_eco.odb: $(BUILD)/7_3_eco.sig
+	$(OPENROAD) -log $(BUILD)/7_3_eco.log flow/eco.tcl
+
 global_route: $(BUILD)/7_1_global_route.odb
 route: $(BUILD)/7_2_detail_route.odb
+eco: $(BUILD)/7_3_eco.odb
 
 # FINAL DATABASE AND GDS
 # The GDS merges the routed DEF with the kit's cell layouts; the register files and SRAMs have
@@ -134,8 +143,8 @@ FINAL_ODB := $(BUILD)/final.odb
 FINAL_GDS := $(BUILD)/final.gds
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/8_final.sig: $(BUILD)/7_2_detail_route.odb FORCE
-	$(call signature,$(BUILD)/7_2_detail_route.odb flow/finish.tcl flow/timing_setup.tcl flow/libraries.tcl $(SDC_FILES),)
+$(BUILD)/8_final.sig: $(BUILD)/7_3_eco.odb FORCE
+	$(call signature,$(BUILD)/7_3_eco.odb flow/finish.tcl flow/timing_setup.tcl flow/libraries.tcl $(SDC_FILES),)
 
 $(FINAL_ODB): $(BUILD)/8_final.sig
 	$(OPENROAD) -log $(BUILD)/8_final.log flow/finish.tcl

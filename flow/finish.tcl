@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 source flow/timing_setup.tcl
-read_db $::env(BUILD)/7_2_detail_route.odb
+read_db $::env(BUILD)/7_3_eco.odb
 timing_setup propagated
 
 # OUTPUTS

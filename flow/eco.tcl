@@ -1,0 +1,63 @@
+source flow/libraries.tcl
+read_db $::env(BUILD)/7_2_detail_route.odb
+
+# TIMING ON THE ROUTED DATABASE
+# Slack is read from the routed wires: the database's own extraction for both corners, the
+# constraints on the built tree.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* HB* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN*}]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(BUILD)/7_3_eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD)/7_3_eco_before.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/lichen_eq_func.sdc
+set_propagated_clock [all_clocks]
+
+# SETUP ECO BY THRESHOLD SWAPS
+# Every cell on a path short of the margin moves to SLVT. The three flavours share every
+# footprint and pin, so the routing stands as it is. repair_timing was not used: with resizing
+# and legalization the incremental detailed route broke hundreds of untouched nets, and its
+# threshold-swap sequence alone stopped with a segmentation fault.
+set swapped 0
+set original {}
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -slack_max 5]
+  set changed 0
+  foreach path $paths {
+    foreach pin [[$path path] pins] {
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq ""} continue
+      set cell [get_property $inst ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> stem flavour]} continue
+      if {[string match SDF* $cell] || [string match ICG* $cell] || [string match *clk* [get_full_name $inst]]} continue
+      dict set original [get_full_name $inst] $cell
+      replace_cell [get_full_name $inst] ${stem}SL
+      incr changed
+    }
+  }
+  incr swapped $changed
+  puts [format "round %d: %d cells to SLVT, worst slack %.1f ps" $round $changed [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {$changed == 0} break
+}
+puts "threshold swaps: $swapped"
+
+# A swapped cell on a path short of hold goes back to its own flavour.
+set restored 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 3] {
+  foreach pin [[$path path] pins] {
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst eq "" || ![dict exists $original [get_full_name $inst]]} continue
+    replace_cell [get_full_name $inst] [dict get $original [get_full_name $inst]]
+    dict unset original [get_full_name $inst]
+    incr restored
+  }
+}
+puts [format "restored for hold: %d, worst setup slack %.1f ps, worst hold slack %.1f ps" $restored \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_db $::env(BUILD)/7_3_eco.odb
