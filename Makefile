@@ -127,9 +127,10 @@ $(BUILD)/7_2_detail_route.odb: $(BUILD)/7_2_detail_route.sig
 # ECO ON THE ROUTED DATABASE
 # The last setup misses are repaired on extracted wires and only the touched nets rerouted.
 $(BUILD)/7_3_eco.sig: $(BUILD)/7_2_detail_route.odb FORCE
-	$(call signature,$(BUILD)/7_2_detail_route.odb flow/eco.tcl flow/libraries.tcl $(SDC_FILES),)
+	$(call signature,$(BUILD)/7_2_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/libraries.tcl $(SDC_FILES),)
 
 $(BUILD)/7_3_eco.odb: $(BUILD)/7_3_eco.sig
+	$(OPENROAD) -log $(BUILD)/7_3_eco_extract.log flow/eco_extract.tcl
 	$(OPENROAD) -log $(BUILD)/7_3_eco.log flow/eco.tcl
 
 global_route: $(BUILD)/7_1_global_route.odb

@@ -2,15 +2,12 @@ source flow/libraries.tcl
 read_db $::env(BUILD)/7_2_detail_route.odb
 
 # TIMING ON THE ROUTED DATABASE
-# Slack is read from the routed wires: the database's own extraction for both corners, the
+# Slack is read from the routed wires, extracted in a session before this one, with the
 # constraints on the built tree.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* HB* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN*}]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(BUILD)/7_3_eco_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD)/7_3_eco_before.spef
 }
