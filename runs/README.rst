@@ -4,7 +4,7 @@ Lichen-EQ runs
 One line per run that decided something. WNS and TNS are setup at SS in func (0.909 ns,
 27 ps uncertainty, 5% derate), hold is the worst hold slack at FF. Up to r06 they come from
 placement parasitics before any clock tree, r07 from placement parasitics after it, and r08
-and r09 from the sign-off run on extracted parasitics. Cells are standard cells after the stage,
+r09 and r10 from the sign-off run on extracted parasitics. Cells are standard cells after the stage,
 taps, fill and decaps aside. DRC is the router's own count after detailed routing.
 
 ==== ========= =================== ========= ========= ====== ======== ===== ========= ======== =============================
@@ -19,12 +19,13 @@ r06  37d6bb7   detailed placement  -22.1     -0.9      n/a    n/a      n/a   10,
 r07  2882bd3   clock tree          -12.3     -0.0      -15.0  n/a      n/a   10,988    81,164   `r07_clock_tree.rst`
 r08  25ebce4   GDS and sign-off    -13.7     -0.0      -19.3  0        0     11,004    81,269   `r08_first_full_pass.rst`
 r09  533e82a   GDS and sign-off    -8.6      -0.0      met    0        0     11,213    83,687   `r09_frozen_rtl.rst`
+r10  51bc187   ECO and sign-off    met       0.0       met    0        0     11,213    83,687   `r10_eco.rst`
 ==== ========= =================== ========= ========= ====== ======== ===== ========= ======== =============================
 
 The area of r01 is the scan netlist's standard-cell area at the floorplan, before repair.
 The TNS of r07, r08 and r09 is -13.3 ps, -32.4 ps and -18.4 ps. The layout picture of the
-latest routed database is ``layout.png`` (run r09), made by ``make picture``. ``signoff.csv``
-holds the main figures of run r09, written by ``signoff run --record``, and sign-off's
+latest routed database is ``layout.png`` (run r09; the ECO of r10 moves no cell), made by
+``make picture``. ``signoff.csv`` holds the main figures of run r10, written by ``signoff run --record``, and sign-off's
 record check compares each later run with it.
 
 RTL freeze

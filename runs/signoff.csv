@@ -9,8 +9,8 @@ lichen_eq,exceptions,9
 lichen_eq,hold_slack_ns,-0.016371
 lichen_eq,max_delays_ns,1.8
 lichen_eq,period_ns,0.909
-lichen_eq,power_mw,114.422
-lichen_eq,setup_slack_ns,-0.00857
+lichen_eq,power_mw,114.447
+lichen_eq,setup_slack_ns,0.006399
 lichen_eq,synth_cells,71124
 lichen_eq,timed_endpoints,43250
 lichen_eq,wire_length_um,363102

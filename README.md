@@ -10,19 +10,21 @@ flat ASAP7 block, `lichen_eq`, with nine SRAM macros, for 1.1 GHz at the slow co
 
 ![Routed block](runs/layout.png)
 
-Routed block (run r09): macros dark, the process-monitor keep-out pink, registers coloured
+Routed block (run r09, whose cells the ECO of run r10 only swaps in place): macros dark, the process-monitor keep-out pink, registers coloured
 by unit (transform blue, butterfly orange, engine green, phase and demap red, control
 purple, ring brown), other cells and fill grey.
 
-**Status: not signed off.** The frozen RTL (commit 05f189a) has been routed to GDS and has
-had a whole sign-off run (run r09, flow of commit 533e82a), which passed 23 checks and
-missed on the items below. All figures come from run r09 unless a row names another source.
+**Status: not signed off.** The frozen RTL (commit 05f189a) has been routed to GDS, with a
+threshold-swap ECO on the routed database, and has had a whole sign-off run (run r10, flow
+of commit 51bc187). 25 checks passed; the misses below all stand in `signoff/pending`, so
+the run's verdict with the committed list is open. All figures come from run r10 unless a
+row names another source.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.1 GHz (0.909 ns) at SS | setup -8.6 ps at SS over 5 endpoints (18.4 ps in all), extracted | sign-off |
+| core clock | 1.1 GHz (0.909 ns) at SS | setup met, +6.4 ps at SS, extracted (-8.6 ps before the ECO, run r09) | sign-off |
 | hold | every corner, both modes | met in func; shift -16.4 ps at SS at one scan input | sign-off |
 | register ring clock | 100 MHz, asynchronous | met in func and shift; crossings bounded to 1.8 ns | sign-off |
 | scan shift | 100 MHz, 16 chains | timed in shift; 16 chains shift a pattern end to end in gate simulation (15 on clk, 1 on ring_clk) | sign-off, own script |
@@ -33,9 +35,9 @@ missed on the items below. All figures come from run r09 unless a row names anot
 | keep-out | 20 x 20 um, centred, 40% up, no cells, no M1-M5 | placement and M1-M5 routing blockage; floorplan check and routing check pass | CI, sign-off |
 | signal layers | M1 to M7 | routed on M2 to M7, no router violation, no open or short | sign-off |
 | static IR drop | 3% per rail | 5.3% VDD, 6.6% VSS, at two register files on the die's edges | sign-off |
-| SLVT share | at most 32% of cells | 11.1% | own script |
+| SLVT share | at most 32% of cells | 11.4% | own script |
 | clock skew | at the registers | clk 158.7 ps at SS, 74.3 ps at FF | own script |
-| power | | 114.4 mW on the workload (macros by stated power, an estimate) | sign-off |
+| power | | 114.5 mW on the workload (macros by stated power, an estimate) | sign-off |
 | cells | about 50,000 (ceiling 100,050) | 71,124 after synthesis; 83,687 routed; engine register file at 12 entries | sign-off |
 | 64-bin update | within 2,048 cycles (16 entries), 4,096 (12 to 15) | 1,464 cycles at 12 entries | bench, `FIGURE update_cycles` |
 | LLR rate | one X/Y pair per 16 cycles | 16 cycles | bench, `FIGURE llr_interval_cycles` |
@@ -57,7 +59,8 @@ Closed:
 * Constraints for modes func and shift, and the flow from synthesis to GDS and hand-off
   views: scan replacement and stitching, floorplan, power grid, placement, clock tree with
   balancing across clock gates, hold repair in both modes, routing, fill, extraction and GDS.
-* In run r09, sign-off passed gate-level simulation, equivalence, structure, crossings,
+* Setup at SS after the ECO on the routed database.
+* In run r10, sign-off passed gate-level simulation, equivalence, structure, crossings,
   placement, macros, grid, routing, power, DRC (64 of 320 windows, stock-block rules aside),
   LVS (metal traced to pins; the kit has no LVS deck), parasitics, clocks, electrical,
   corners, SDC, constraints and exceptions. The kit has no antenna rules.
@@ -65,8 +68,8 @@ Closed:
 
 Open, each listed with its figure in `signoff/pending`:
 
-* Setup -8.6 ps at SS over five endpoints in the butterfly, and one scan input 16.4 ps short
-  of hold in shift. Both are left for an ECO on the routed database.
+* One scan input is 16.4 ps short of hold in shift at SS (2.2 ps at TT); the ECO stage does
+  not yet repair hold.
 * Static IR drop of 5.3% and 6.6% at the two FFT register files on the die's edges, against
   3%.
 * Sign-off's random-cycle comparison of the final netlist with the RTL reports 855
