@@ -156,6 +156,16 @@ states no antenna rules, so antenna repair finds nothing to do. The GDS merges t
 DEF with the kit's cell layouts. The register files and SRAMs have no layout in the kit and
 remain empty cells in it.
 
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup misses left after routing are repaired on the extracted wires by threshold swaps
+alone. Every cell on a path within 5 ps of failing moves to SLVT, and a swapped cell on a
+path within 3 ps of a hold miss goes back to its own flavour. The flavours share every
+footprint and pin, so the routing stands and only the GDS is written again. Extraction for
+the ECO runs in a session of its own, because extraction drops the router's patches from
+the database that it runs on.
+
 Checks
 ~~~~~~
 

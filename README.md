@@ -97,7 +97,7 @@ off.
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutation checks, the flow to detailed placement without timing repair, `signoff --early` on the placed database, the floorplan check, the model tests |
 | `make place` | synthesis, scan replacement, floorplan, power grid, global placement, scan stitching, detailed placement with timing repair, into `build/flow/` |
-| `make final` | the flow on to the clock tree, routing, fill, extraction and `build/flow/final.gds` |
+| `make final` | the flow on to the clock tree, routing, fill, the threshold-swap ECO on the routed database, extraction and `build/flow/final.gds` |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty for SS and FF, netlist, SPEF, SDC |
 | `make signoff` | the whole sign-off run and the project's own scripts (hours; outside CI) |
 | `make check-own-faults` | runs the own scripts on damaged inputs and requires each to fail |
