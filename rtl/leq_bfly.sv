@@ -233,28 +233,40 @@ module leq_bfly #(
   );
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // A simulation may start from random register values, so every check waits until a core
+  // reset has acted.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || core_rst;
+    checks_on <= reset_seen;
+  end
+
   // Reads follow frame_cycle while writes follow the tags, so the margins hold only if every
   // forward output arrives in the cycle the schedule gives it.
   slot_a_on_schedule: assert property (
-    @(posedge gated_clk) disable iff (core_rst)
+    @(posedge gated_clk) disable iff (core_rst || !checks_on)
     !in_write_x || frame_cycle == 8'(FftLatency + 1 + int'(in_step))
   );
 
   slot_c_on_schedule: assert property (
-    @(posedge gated_clk) disable iff (core_rst)
+    @(posedge gated_clk) disable iff (core_rst || !checks_on)
     !in_butterfly || frame_cycle == 8'(2 * leq_pkg::SlotCycles + FftLatency + 1 + int'(in_step))
   );
 
   one_write_per_cycle: assert property (
-    @(posedge gated_clk) disable iff (core_rst)
+    @(posedge gated_clk) disable iff (core_rst || !checks_on)
     !(in_write_x && bin_write)
   );
 
   // The bin RAM is read only for the inverse reads of slots B and D (issued at 62+p, 190+p).
   bin_reads_in_slots_b_d: assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst || !checks_on)
     !bin_read_en || (adv && 8'(frame_cycle - ReadRequest - 8'd1) < 8'd64)
     || (adv && 8'(frame_cycle - ReadRequest - 8'd129) < 8'd64)
   );
+`endif
 
 endmodule

@@ -117,35 +117,47 @@ module leq_bfly_coef #(
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // A simulation may start from random register values, so every check waits until a core
+  // reset has acted.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || core_rst;
+    checks_on <= reset_seen;
+  end
+
   // The setting changes only at a switch, so no switch inside the reads keeps it constant.
   window_setting_stable: assert property (
-    @(posedge gated_clk) disable iff (core_rst)
+    @(posedge gated_clk) disable iff (core_rst || !checks_on)
     !(switch_now && read_pending)
   );
 
   engine_waits_for_switch: assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst || !checks_on)
     !(coef_write_en && switch_pending)
   );
 
   // A bank is written only by the engine's one write per bin, and only while it is inactive.
   bank_a_written_by_engine: assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst || !checks_on)
     !write_a || (coef_write_en && bank_b_active)
   );
 
   bank_b_written_by_engine: assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst || !checks_on)
     !write_b || (coef_write_en && !bank_b_active)
   );
 
   // The write bin moves only to the next carrier bin, to the alias of the last one or back to
   // bin 0 (0, 32, 1, 33, ... 16, 48, 49, 17, ... 63, 31).
   write_bins_in_order: assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst || !checks_on)
     coef_write_bin == $past(coef_write_bin) || coef_write_bin == $past(coef_write_bin) + 6'd1
     || coef_write_bin == ($past(coef_write_bin) ^ 6'd32)
     || coef_write_bin == ($past(coef_write_bin) ^ 6'd32) + 6'd1 || coef_write_bin == 6'd0
   );
+`endif
 
 endmodule

@@ -83,10 +83,22 @@ module leq_ctl_cross (
     core_rst_last <= core_rst;
   end
 
+`ifndef SYNTHESIS
+  // A simulation may start from random register values, so every check waits until a core
+  // reset has acted.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (core_rst_last) begin
+    reset_seen <= reset_seen || core_rst;
+    checks_on <= reset_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && core_rst_last) begin
       reset_state: assert (cfg == CfgDefault && !core_ready && !status_toggle);
     end
   end
+`endif
 
 endmodule

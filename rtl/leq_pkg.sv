@@ -17,8 +17,6 @@ package leq_pkg;
   localparam int PilotWindowA = 0;
   localparam int PilotWindowB = 2;
   localparam int ActivateWindow = 12;    // window index within the period that takes a new bank
-  localparam int PhaseSlot = 15;         // demap symbol slot of window a whose phase is captured
-  localparam int PhaseLead = 9;          // symbols from that slot to the pilot pair's centre
   localparam int AlignOffset = 16;       // pairs from the pilot rising edge to window 0
   localparam int StatusInterval = 256;   // core cycles between status snapshots
 

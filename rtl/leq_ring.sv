@@ -108,17 +108,29 @@ module leq_ring (
     last_cfg_bus <= cfg_bus;
   end
 
+`ifndef SYNTHESIS
+  // A simulation may start from random register values, so every check waits until a ring
+  // reset has acted.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    reset_seen <= reset_seen || ring_rst_last;
+    checks_on <= reset_seen;
+  end
+
   // Each update, ring reset end and core-ready rise makes exactly one configuration transfer.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_last && cfg_toggle != last_toggle) begin
+    if (checks_on && !ring_rst_last && cfg_toggle != last_toggle) begin
       send_has_cause: assert (last_cause);
     end
-    if (ring_rst_last) begin
+    if (checks_on && ring_rst_last) begin
       reset_state: assert (!cfg_toggle && sr == CfgDefault && status == '0 && cfg_bus === last_cfg_bus);
     end
-    if (last_reset_end) begin
+    if (checks_on && last_reset_end) begin
       defaults_sent_after_reset: assert (cfg_bus == CfgDefault && cfg_toggle != last_toggle);
     end
   end
+`endif
 
 endmodule

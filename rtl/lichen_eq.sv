@@ -225,12 +225,24 @@ module lichen_eq (
     end
   end
 
+`ifndef SYNTHESIS
+  // A simulation may start from random register values, so every check waits until a core
+  // reset has acted.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (~core_rst) begin
+    reset_seen <= reset_seen || core_rst;
+    checks_on <= reset_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && ~core_rst) begin
       assert (~(update_open & bank_switch));
       assert (~(update_open & eng_start));
       assert (~(eng_done & ~update_open));
     end
   end
+`endif
 
 endmodule
