@@ -88,7 +88,8 @@
       "+test=jitter",
       "+test=align",
       "+test=missed_pilot",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=phasor_reset"
     ]
   },
   "spec": "doc/plan.rst",

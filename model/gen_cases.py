@@ -31,6 +31,7 @@ READ_CYCLES = 520              # status read event to the end of its 45 shifts
 RUN_OUT = 900
 PHASOR_RESET_DELAY = 206       # update start to the reset reaching the core, in the phasor's run of window a
 RESET_MISSES = 14              # missed windows a after the reset
+PHASOR_B_RESET_DELAY = 222     # update start to the reset reaching the core, in the phasor's run of window b
 PORT_DELAY = 35                # frame-time cycles from a symbol's output-RAM read to llr_valid
 
 # LEVELS
@@ -498,6 +499,21 @@ def missed_pilot():
     return case
 
 
+def phasor_reset():
+    # Core reset while the phasor of the second update turns window b. The angle unit has
+    # just taken the measured alpha, and the next update is the first one of the new epoch,
+    # which must rotate by zero and skip the smoothing, so the shift is set to 2.
+    case = Case("phasor_reset", 23, 32)
+    case.make_stream(LEAD_PAIRS + 2 * stimulus.PERIOD_PAIRS + aligned_pairs(2 * top.WINDOWS_PER_PERIOD + 1))
+    case.write(tuned_cfg(32, smooth_shift=2), case.cycles[0] + 40, "tuned 32APSK, smoothing shift 2")
+    case.run()
+    update = case.model.epochs[0].updates[1]
+    inside = update.start + PHASOR_B_RESET_DELAY
+    case.add(CORE_RESET, inside - timeline.RESET_SYNC_EDGES - 1, length=MIN_RESET, name="core reset in phasor")
+    case.read_status(case.cycles[-1] + 600, "end")
+    return case
+
+
 def first_send_after(case, cycle):
     # clk edge that first samples the next ring send after `cycle`
     plan = timeline.Timeline(case.cycles, case.events, cycle + 3000)
@@ -617,6 +633,7 @@ CASES = {
     "jitter": jitter,
     "align": align,
     "missed_pilot": missed_pilot,
+    "phasor_reset": phasor_reset,
     "reset_sweep": reset_sweep,
     "align_offsets": align_offsets,
 }
