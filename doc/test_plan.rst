@@ -135,15 +135,20 @@ reset_sweep   every reset at its minimum length, in every cycle of a   85,310  3
               configuration transfer and of a status transfer; then
               ``underrun`` set by a pause and read back after a ring
               reset alone
+phasor_reset  32APSK, smoothing shift 2; core reset of 44 cycles in   18,916  528   1
+              the phasor's window b run of the first update that
+              measures alpha; the next two updates checked through
+              their LLRs
 align_offsets core resets ending at 32 offsets of the pilot period,    223,972 4,422 1
               each followed by alignment and LLRs; not in the default
               set
 ============= ======================================================== ======= ===== ======
 
-The eleven cases of the default set run 275,030 core cycles in all, align_offsets another
-223,972. In two sign-off bench runs of these cases the eleven took 1.14 and 1.44 s of
-simulation together, missed_pilot 0.35 and 0.49 s of it. align_offsets, run with the build
-command of *Lichen-EQ testbench*, took 0.78 s.
+The twelve cases of the default set run 293,946 core cycles in all, align_offsets another
+223,972. In sign-off's run ``--only design,bench,coverage,mutants`` on commit caae705 the
+twelve took 1.76 s of simulation together (the bench item 28 s with its build), missed_pilot
+0.54 s and phasor_reset 0.11 s of it. align_offsets, run with the build command of
+*Lichen-EQ testbench*, took 0.78 s.
 
 Carrier offset and smoothing
 ----------------------------
@@ -184,14 +189,46 @@ first at line 480 (window 44).
 Core reset during the phasor run
 --------------------------------
 
-missed_pilot places a core reset of 60 cycles so that it reaches the engine 205 cycles after
-the start of the second update, while the phasor turns window a. In an RTL simulation of the
-case the phasor starts at update cycle 195 and writes the phasors of windows a and b at 214
-and 231. The block that the core aligns on next carries its marker on its first 16 pairs
-only, so its window a is missed, and the 13 blocks after it carry no marker. The next update,
-for window 224, is the first after the reset, and its bank reaches the LLRs from window 236.
-A run flag of the phasor that the reset failed to clear would not show at the ports, as
-*Faults the ports cannot show* explains.
+Update cycles are counted from two cycles after ``eng_start``. The phasor generator
+registers its angles in update cycle 193 and writes the window b phasor in cycle 229
+(*Matrix engine*, *Phasors*). Each window takes 16 CORDIC steps and a cycle for its
+quadrant, so the window a phasor is written in cycle 212, and the run flag is high in cycles
+195 to 210 for window a and 212 to 227 for window b. Two cases place a core reset in that
+run, counted from the ``eng_start`` that the model gives:
+
+* phasor_reset resets the core for 44 cycles so that the synchronized reset first holds it
+  222 cycles after the ``eng_start`` of the second update (update cycle 220), eight steps
+  into window b. That update is the first to measure alpha, and the angle unit has loaded
+  alpha and ``alpha_known`` in cycle 192. The core aligns on the next pilot block. The first
+  update after the reset has a zero correlation sum, so it must turn both windows by the
+  reference 0 and no frequency, and the second must write its estimate unsmoothed, because
+  no update of the new epoch measured alpha before it. The shift is 2, so a smoothed write
+  would differ. Coefficients do not reach the ports, so the case compares them through the
+  LLRs of their banks, bit-exact and to the cycle like every case: windows 12 to 14 and 20 to
+  27 of the new epoch (176 pairs) for the first update and windows 28 to 30 (48 pairs) for
+  the second.
+* missed_pilot resets the core for 60 cycles so that the reset first holds it 206 cycles
+  after the ``eng_start`` of its second update (update cycle 204), nine steps into window a.
+  The block that the core aligns on next carries its marker on its first 16 pairs only, so
+  its window a is missed, and the 13 blocks after it carry no marker. The next update, for
+  window 224, is the first after the reset, and its bank reaches the LLRs from window 236.
+
+We checked both placements in RTL simulations with a copy of the bench kept outside the
+repository that prints the phasor's state, since the bench itself sees only the ports:
+
+============ =========== ============== =================== ==================== ==========
+case         eng_start   phasor start   window b run        engine reset first   step count
+                         (cycle 193)    (cycles 212-227)    high                 at reset
+============ =========== ============== =================== ==================== ==========
+phasor_reset 5,872       6,067          6,086 to 6,101      6,094 (cycle 220)    8, window b
+missed_pilot 9,968       10,163         not reached         10,174 (cycle 204)   9, window a
+============ =========== ============== =================== ==================== ==========
+
+Cycles are counted from the first clk edge after the initial reset, as in the bench's error
+lines. A run flag of the phasor that the reset failed to clear would not show at the ports, as
+*Faults the ports cannot show* explains. phasor_reset does catch a reset that leaves alpha or
+``alpha_known`` of the angle unit set, and it is the only case of the twelve that does (table
+below).
 
 Resets in every cycle of a transfer
 -----------------------------------
@@ -244,12 +281,22 @@ Four changes to the design leave every port unchanged. The first three break a r
 assertion in the RTL checks on every bench run (*Lichen-EQ testbench*, *Design assertions*),
 and the bench runs stop at that assertion. Sign-off's mutation check simulates the RTL
 without assertions, so a drawn one remains a listed survivor there. The fourth has no
-assertion. In sign-off's run ``--only design,bench,coverage,mutants`` with the eleven default
-cases, the bench passed 15 of 15 items, coverage reached 97.2% of lines (1,496 of 1,539) and
-92.8% of branches (594 of 640), and the mutation check caught 28 of 30 mutants of the general
-draw and 19 of 20 in control logic, with one more in the general draw and two more in control
-logic proved equivalent. The survivors were the first two changes below (general draw) and
-the fourth (control logic):
+assertion. In sign-off's run ``--only design,bench,coverage,mutants`` on commit caae705,
+with the twelve default cases, the bench passed 16 of 16 items, coverage reached 97.2% of
+lines (1,496 of 1,539) and 92.8% of branches (594 of 640), and the mutation check caught 28
+of 30 mutants of the general draw and 19 of 20 in control logic, with one more in the general
+draw and two more in control logic proved equivalent. These are the figures of the earlier
+run with eleven cases, so phasor_reset added no caught mutant and no covered line or branch.
+The survivors were the first two changes below (general draw, mutants 0 and 16) and the
+fourth (control logic, mutant 95).
+
+The first two would need a bench check on the ring's send toggle or on the bin RAM's read
+enable, that is on crossing signals and macro pins inside the design. The bench may not reach
+inside the design, and sign-off's design check enforces this. A copy of the bench with one
+hierarchical reference, to the bin RAM read enable, failed it with ``fail bench/inside: 1
+places where the bench reaches inside the design`` (run ``--only design`` on a copy of commit
+caae705 kept outside the repository). Both therefore stay listed survivors, checked by their
+RTL assertions in every bench run and argued below.
 
 * A ring send at every ``ring_clk`` edge while the synchronized core-ready level is low,
   instead of one at its rise (``send_has_cause``). These sends reach the core only during a
@@ -270,20 +317,25 @@ the fourth (control logic):
   held at 0 the flag keeps the value it had at the reset's first edge, which is 1 for a
   reset during a run. The engine's clock gate is open through a core reset and closed after
   it until the next ``eng_start``, so the cut run goes on at the first update after the
-  reset, when the engine clock ticks every cycle. It finishes window a at update cycle 17,
-  starts a run for window b itself and finishes that at cycle 34, writing registers 0 and 1.
+  reset, when the engine clock ticks every cycle. It writes the window a result at update
+  cycle 15, starts a run for window b itself and writes that at cycle 32, into registers 0
+  and 1.
   Pass 1a takes no data from the register file (its multiplier operands come from pilot
   removal and the estimate RAM, and the estimate word register reaches the RAM only at the
   writes of pass 1b, after it has been loaded from the set registers), and write port 1 is
   free there, because the adder writes only in pass 1b and the reciprocal only in pass 2.
-  The update's own phasor start at cycle 195 reloads every phasor register and writes
-  registers 0 and 1 again at 214 and 231, before pass 1b reads them, exactly as without the
+  The update's own phasor start at cycle 193 reloads every phasor register and writes
+  registers 0 and 1 again at 212 and 229, before pass 1b reads them, exactly as without the
   fault. The flag has no other reader, and a flag left set at power-up takes the same course.
-  With the reset of missed_pilot in the phasor's run the bench passed with this mutant, and a
-  copy of the RTL patched the same way showed the flag high through all 60 reset cycles and
-  the two extra results at cycles 17 and 34 of the next update. An assertion that the phasor
-  is idle when an update begins (``begin_update`` with ``running`` low) would catch it, and
-  none is in the RTL yet.
+  phasor_reset was written for this fault. Its reset acts eight steps into window b of an
+  update, and the next two updates are checked through their LLRs (*Core reset during the
+  phasor run*). On a copy of the RTL kept outside the repository, with the flag's reset
+  removed as the mutant does, phasor_reset passed with 528 of 528 LLR pairs and no error,
+  and so did the other eleven cases. A bench copy that prints the phasor's state showed the
+  flag high through all 44 reset cycles and the two extra results at update cycles 15 and 32
+  of the next update, as argued. In sign-off's run on commit caae705 mutant 95 survived all
+  twelve cases. An assertion that the phasor is idle when an update begins
+  (``begin_update`` with ``running`` low) would catch it, and none is in the RTL yet.
 
 Each assertion and each check added with these cases was run once on a patched copy of the
 RTL kept outside the repository, with the build of *Lichen-EQ testbench*, and failed there:
@@ -307,6 +359,10 @@ engine write bins swapped in pairs   ``write_bins_in_order``          all six tr
 ``seen_low`` not reset               LLR data and cycle               align_offsets only
 port flops one cycle late            LLR cycle (20 errors, one        workload, core_reset,
                                      cycle late)                      ring_reset, resets_min
+``alpha`` not reset in core reset    LLR data (65 errors, first at    phasor_reset only
+                                     line 305, window 12)
+``alpha_known`` not reset            LLR data (42 errors, first at    phasor_reset only
+                                     line 480, window 28)
 ==================================== ================================ ==========================
 
 The six cases tried were workload, core_reset, ring_reset, resets_min, reset_sweep and
@@ -316,6 +372,12 @@ fails at the second ``ring_clk`` edge, before the ring reset acts, because the s
 starts from zeros with core-ready low. A run stops at its first failed assertion, so the
 later sends of that copy were not seen. The sticky status read of reset_sweep failed once
 with the ``underrun`` bit of its expected value cleared.
+
+The two rows of the angle unit were run with all twelve cases of the default set on the RTL
+of commit caae705, and only phasor_reset failed. Its windows are counted from the alignment
+after the reset, so the stale alpha shows in the first bank after the reset and the stale
+``alpha_known`` in the second, which it smooths. The copy with the phasor's run flag left set
+at reset is not in the table, because no case failed on it (fourth change above).
 
 Symbol error
 ------------
