@@ -135,7 +135,7 @@ reset_sweep   every reset at its minimum length, in every cycle of a   85,310  3
               configuration transfer and of a status transfer; then
               ``underrun`` set by a pause and read back after a ring
               reset alone
-phasor_reset  32APSK, smoothing shift 2; core reset of 44 cycles in   18,916  528   1
+phasor_reset  32APSK, smoothing shift 2; core reset of 44 cycles in    18,916  528   1
               the phasor's window b run of the first update that
               measures alpha; the next two updates checked through
               their LLRs
@@ -366,11 +366,11 @@ port flops one cycle late            LLR cycle (20 errors, one        workload, 
 ==================================== ================================ ==========================
 
 The six cases tried were workload, core_reset, ring_reset, resets_min, reset_sweep and
-align_offsets. The last two rows are port checks of the bench, run with the first four
-cases and, for ``seen_low``, with reset_sweep and align_offsets as well. The ring send copy
-fails at the second ``ring_clk`` edge, before the ring reset acts, because the simulation
-starts from zeros with core-ready low. A run stops at its first failed assertion, so the
-later sends of that copy were not seen. The sticky status read of reset_sweep failed once
+align_offsets. The rows of ``seen_low`` and of the port flops are port checks of the bench,
+run with the first four cases and, for ``seen_low``, with reset_sweep and align_offsets as
+well. The ring send copy fails at the second ``ring_clk`` edge, before the ring reset acts,
+because the simulation starts from zeros with core-ready low. A run stops at its first failed
+assertion, so the later sends of that copy were not seen. The sticky status read of reset_sweep failed once
 with the ``underrun`` bit of its expected value cleared.
 
 The two rows of the angle unit were run with all twelve cases of the default set on the RTL
