@@ -319,8 +319,7 @@ RTL assertions in every bench run and argued below.
   it until the next ``eng_start``, so the cut run goes on at the first update after the
   reset, when the engine clock ticks every cycle. It writes the window a result at update
   cycle 15, starts a run for window b itself and writes that at cycle 32, into registers 0
-  and 1.
-  Pass 1a takes no data from the register file (its multiplier operands come from pilot
+  and 1. Pass 1a takes no data from the register file (its multiplier operands come from pilot
   removal and the estimate RAM, and the estimate word register reaches the RAM only at the
   writes of pass 1b, after it has been loaded from the set registers), and write port 1 is
   free there, because the adder writes only in pass 1b and the reciprocal only in pass 2.
