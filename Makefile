@@ -162,15 +162,30 @@ $(FINAL_GDS): $(FINAL_ODB)
 final: $(FINAL_GDS)
 
 # HAND-OFF VIEWS
-# Every view comes from the final database. Each timing view is written in a session of its own
-# with one corner loaded. The kit's extraction rules have a single corner, so the slow and fast
+# Every view comes from the final database. Each timing session has one corner loaded, and
+# write_timing_model gets a session of its own, because earlier timing queries in the same
+# session left its output arcs too late. Each corner and mode has a late model for setup and an
+# early model for hold. The kit's extraction rules have a single corner, so the slow and fast
 # SPEF hold the same extraction.
 VIEWS := $(BUILD)/views
-VIEW_LIBS := $(foreach corner,slow fast,$(foreach mode,func shift,$(VIEWS)/lichen_eq_$(corner)_$(mode).lib))
+VIEW_NAMES := slow_func slow_shift fast_func fast_shift
+VIEW_LIBS := $(foreach name,$(VIEW_NAMES),$(VIEWS)/lichen_eq_$(name)_late.lib $(VIEWS)/lichen_eq_$(name)_early.lib)
+view_corner = $(firstword $(subst _, ,$(1)))
+view_mode = $(lastword $(subst _, ,$(1)))
+.PRECIOUS: $(BUILD)/9_views_%.ports $(BUILD)/9_views_%.lib.raw
 
-$(VIEWS)/lichen_eq_%.lib: $(FINAL_ODB) flow/views.tcl $(SDC_FILES)
-	VIEW=timing VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_MODE=$(lastword $(subst _, ,$*)) \
-	  $(OPENROAD) -log $(BUILD)/9_views_$*.log flow/views.tcl
+$(BUILD)/9_views_%.ports: $(FINAL_ODB) flow/views.tcl $(SDC_FILES)
+	VIEW=block VIEW_CORNER=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) \
+	  $(OPENROAD) -log $(BUILD)/9_views_$*_block.log flow/views.tcl
+
+$(BUILD)/9_views_%.lib.raw: $(FINAL_ODB) flow/views.tcl $(SDC_FILES)
+	VIEW=model VIEW_CORNER=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) \
+	  $(OPENROAD) -log $(BUILD)/9_views_$*_model.log flow/views.tcl
+
+$(VIEWS)/lichen_eq_%_late.lib $(VIEWS)/lichen_eq_%_early.lib: $(BUILD)/9_views_%.lib.raw $(BUILD)/9_views_%.ports scripts/views/timing_models.py
+	mkdir -p $(VIEWS)
+	python3 scripts/views/timing_models.py $(BUILD)/9_views_$*.lib.raw $(BUILD)/9_views_$*.ports $(BUILD)/9_views_$*.sdc \
+	  $(call view_corner,$*) $(call view_mode,$*) $(VIEWS)
 
 $(VIEWS)/lichen_eq.lef: $(FINAL_ODB) flow/views.tcl
 	VIEW=abstract $(OPENROAD) -log $(BUILD)/9_views_abstract.log flow/views.tcl

@@ -15,49 +15,65 @@ Views
 -----
 
 ``make views`` writes every view from the final routed database into ``build/flow/views``.
-Each timing model is written in an OpenROAD session of its own with only its corner loaded,
-so that one corner's clock-to-output never reaches the other's model.
+Each timing session has only its corner loaded, so that one corner's clock-to-output never
+reaches the other's model.
 
-=============================  ===============================================================
-file                           content
-=============================  ===============================================================
-``lichen_eq.gds``              the layout, the same file that sign-off reads; the register
-                               files and SRAMs are empty cells, as the kit has no layout
-                               for them
-``lichen_eq.lef``              abstract: outline, signal pins, supply pins on M7,
-                               obstructions on M1 to M7 except over the keep-out on M1 to M5
-``lichen_eq_slow_func.lib``    timing models at SS (0.63 V, 100 C) and FF, for modes func
-``lichen_eq_slow_shift.lib``   and shift
-``lichen_eq_fast_func.lib``
-``lichen_eq_fast_shift.lib``
-``lichen_eq.v``                flat scan netlist with the 16 chains stitched
-``lichen_eq_chains.txt``       the chains: scan_in and scan_out port, clock, length, first
-                               and last cell
-``lichen_eq_slow.spef``        extracted parasitics; the kit's extraction rules have one
-``lichen_eq_fast.spef``        corner, so both files hold the same extraction
-``lichen_eq_func.sdc``         the constraints as sign-off reads them, with their common
-``lichen_eq_shift.sdc``        part; they source the sign-off command's ``sdc.tcl`` for
-``lichen_eq_common.sdc``       the mean clock arrival
-=============================  ===============================================================
+=========================================  =======================================================
+file                                       content
+=========================================  =======================================================
+``lichen_eq.gds``                          the layout, the same file that sign-off reads; the
+                                           register files and SRAMs are empty cells, as the kit
+                                           has no layout for them
+``lichen_eq.lef``                          abstract: outline, signal pins, supply pins on M7,
+                                           obstructions on M1 to M7 except over the keep-out on M1
+                                           to M5
+``lichen_eq_<corner>_<mode>_late.lib``     late timing model, read for setup checks
+``lichen_eq_<corner>_<mode>_early.lib``    early timing model, read for hold checks
+``lichen_eq.v``                            flat scan netlist with the 16 chains stitched
+``lichen_eq_chains.txt``                   the chains: scan_in and scan_out port, clock, length,
+                                           first and last cell
+``lichen_eq_slow.spef``,                   extracted parasitics; the kit's extraction rules have
+``lichen_eq_fast.spef``                    one corner, so both files hold the same extraction
+``lichen_eq_func.sdc``,                    the constraints as sign-off reads them, with their
+``lichen_eq_shift.sdc``,                   common part; they source the sign-off command's
+``lichen_eq_common.sdc``                   ``sdc.tcl`` for the mean clock arrival
+=========================================  =======================================================
 
-The timing models need care in three respects:
+The corners are ``slow`` (SS, 0.63 V, 100 C) and ``fast`` (FF, 0.77 V, 0 C), and the modes
+``func`` and ``shift``, so there are eight models. The chip reads the late model of a corner
+and mode for its setup (max) analysis and the early one for its hold (min) analysis, in
+OpenSTA with ``read_liberty -max`` and ``read_liberty -min``. Neither model of a pair may be
+used for the other check.
+
+Both models of a pair come from the same analysis of the block. Their input setup and hold
+arcs are the block's own margins at each input. OpenROAD's model writer gives each
+clock-to-output arc the latest arrival at the port, which would be optimistic for hold, so
+the generator moves each output's rise and fall tables until, at the port's own load (the
+budget table's load plus the pin's net inside the block), they give the block's latest
+arrival in the late model and its earliest arrival in the early one. On the r13 database the
+early arcs lie 15.4 to 38.7 ps before the writer's at SS and 6.7 to 17.4 ps before them at
+FF, and the late arcs 0.4 to 2.9 ps after them. At a load other than the budget table's, an
+arc follows the slope of the writer's table.
+
+The models need care in three further respects:
 
 * They carry the nominal delays of their corner. The block's own timing derates cells and
-  wires by 5% (10% on the macros), and with those derates in place the written models came
-  out 36 to 39 ps away from the block's timing at the sample inputs (SS, func), so the models
-  are written without them. The chip applies its own derate to the model's arcs.
-* An output arc holds one value for setup and hold alike. On the r13 views it makes the
-  outputs' setup slack 29 to 68 ps worse than the block's own timing at SS and 15 to 33 ps
-  worse at FF, and their hold slack 22 to 47 ps better at SS and 10 to 23 ps better at FF.
-  Hold at the block's outputs must therefore keep at least 25 ps of margin at the chip, or be
-  timed flat with the netlist and the SPEF.
-* ``rst_n`` and ``ring_rst_n`` are bounded inside the block by a maximum delay that ignores
-  clock latency (section Resets). The model turns that bound into an arc against the clock,
-  which does not stand for it.
+  wires by 5% (10% on the macros), and the models are written without those derates, so the
+  chip applies its own derate to their arcs.
+* ``rst_n`` and ``ring_rst_n`` are asynchronous at their pins. Inside the block each reaches
+  the first stage of its synchronizer in 15.3 ps at SS (9.0 ps at FF), against the block's
+  bound of 1.8 ns from the pin that ignores clock latency, so 1,756 ps of the bound are left
+  at SS. A model cannot carry such a bound, and the setup arc that the writer derives for
+  each reset pin against its clock does not stand for it. The chip sets a false path to the
+  models' reset pins and bounds its own path from the reset source to each pin with
+  ``set_max_delay 1750 -ignore_clock_latency``, with no hold check. The low time is given in
+  section Resets.
+* Flat timing with the netlist and the SPEF remains the reference wherever the chip's loads
+  differ much from the budget table's.
 
-No port's worst path meets a register file or SRAM in any of the four models, so none of
-their port arcs rests on the macros' typical views. Each model's header says so, and would
-name such ports if there were any.
+No port's worst path meets a register file or SRAM in any of the models, so none of their
+port arcs rests on the macros' typical views. Each model's header says so, and would name
+such ports if there were any.
 
 Outline and pins
 ----------------
@@ -259,7 +275,7 @@ Checks of the views
 
 ``make check-views`` checks each view against the database it came from where sign-off does
 not, and ``make check-views-faults`` runs the same checks on damaged copies, each of which
-must fail. On the r13 views all 13 checks pass and all 14 damaged copies are caught.
+must fail.
 
 =================  ==============================================================================
 view               check
@@ -270,12 +286,19 @@ LEF                outline, every pin's direction, use, layer and shapes, supply
                    signal pins on an edge, obstructions on M1 to M7 covering exactly the block
                    less the database's routing obstructions, and the keep-out present on M1 to
                    M5
-Liberty            each model is read by OpenSTA under the block's own budgets, moved from the
-                   reference register to the clock pin, and every port's setup and hold slack
-                   is compared with the block's from the session that wrote the model: within
-                   5 ps at the inputs and 75 ps at the outputs (the r13 views agree exactly at
-                   the inputs)
+Liberty            each pair is read by OpenSTA as the chip reads it (late for max, early for
+                   min) under the block's own budgets, moved from the reference register to the
+                   clock pin, and every port's setup and hold slack is compared with the
+                   block's at the same corner and mode. A model may show at most 1 ps more
+                   slack than the block and at most 0.5 ps less.
 chains             each chain traced in the netlist from its scan_in port through buffers to
                    its scan_out port, and its clock, length, first and last cell compared;
                    every scan cell must lie on a chain
 =================  ==============================================================================
+
+The Liberty check's lower bound follows from how the models are made. Their input arcs are
+the block's margins and their output arcs are fitted to the block's arrivals at the budget
+table's loads, so only the printed precision, well under 0.01 ps, separates them. Among the damaged
+copies are a late model 3 ps optimistic at one input's setup, an early model 3 ps optimistic
+at one output's hold, and the writer's unfitted model, whose outputs show 15.4 to 38.7 ps too
+much hold slack at SS.

@@ -227,9 +227,9 @@ if {$view eq "scan"} {
 # The view leaves out the ports' driving cells, which write_timing_model would otherwise count
 # into every arc, and the integrating level supplies its own drivers. The shift constraints set
 # their drivers unguarded, so in this session set_driving_cell is ignored.
-if {$view eq "timing"} {
+if {$view in {"block" "model"}} {
   set mode $::env(VIEW_MODE)
-  set name lichen_eq_${corner}_$mode
+  set name ${corner}_$mode
   set ::timing_model_view 1
   set ::clock_tree_built 1
   rename set_driving_cell sdc_set_driving_cell
@@ -241,17 +241,25 @@ if {$view eq "timing"} {
   puts "timing view: $::drivers_ignored set_driving_cell commands ignored"
   read_spef $::env(BUILD)/final.spef
 
-  # The model carries nominal delays of its corner. With the derates in place its input arcs
-  # came out up to 39 ps away from the block's own timing, so they are taken off, and the chip
-  # applies its own.
+  # The models carry nominal delays of their corner, and the chip applies its own derates.
   unset_timing_derate
+}
 
-  # Block timing for the view's check
-  # Slack at every port and the arrival at each budget's reference register, with the
-  # constraints as resolved here. It is written first, because write_timing_model leaves the
-  # session's timing changed.
-  write_sdc -no_timestamp $::env(BUILD)/9_views_${corner}_$mode.sdc
-  set report [open $::env(BUILD)/9_views_${corner}_$mode.ports w]
+# Model
+# write_timing_model must be the first timing query of its session. After earlier queries its
+# clock-to-output arcs kept the arrivals computed with the port loads and added the load
+# again, 39 ps too late at 15 fF.
+if {$view eq "model"} {
+  write_timing_model -library_name lichen_eq_$name -cell_name lichen_eq $::env(BUILD)/9_views_$name.lib.raw
+}
+
+# Block timing
+# Slack at every port, the earliest and latest arrival at every output and the arrival at each
+# budget's reference register, with the constraints as resolved here. The models are checked
+# against these figures and their output arcs are fitted to them.
+if {$view eq "block"} {
+  write_sdc -no_timestamp $::env(BUILD)/9_views_$name.sdc
+  set report [open $::env(BUILD)/9_views_$name.ports w]
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     set pin $::clock_arrival::chosen($key)
     puts $report [format "reference %s %.3f %.3f" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
@@ -259,12 +267,34 @@ if {$view eq "timing"} {
   foreach port [get_ports *] {
     puts $report [format "port %s %s %s" [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]]
   }
-  close $report
+  foreach port [all_outputs] {
+    set vertex [lindex [[sta::find_pin [get_full_name $port]] vertices] 0]
+    set arrivals {}
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+        if {$path eq "NULL"} {
+          error "no $side $edge arrival at [get_full_name $port]"
+        }
+        lappend arrivals [format %.3f [expr {[$path arrival] * 1e12}]]
+      }
+    }
+    puts $report "arrival [get_full_name $port] [join $arrivals]"
+  }
+
+  # Resets
+  # The models carry no arc for the reset pins, which are bounded by a maximum delay that
+  # ignores clock latency. The block's share of that bound is reported for the chip.
+  foreach port {rst_n ring_rst_n} {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    set point [lindex [get_property [lindex $ends 0] points] end]
+    puts $report [format "reset %s %.3f %.3f %s" $port [get_property $point arrival] [get_property [lindex $ends 0] slack] \
+      [get_full_name [get_property [lindex $ends 0] endpoint]]]
+  }
 
   # Macros on port paths
   # A port whose worst path meets a register file or SRAM rests on that macro's typical-only
   # view, so its arcs are estimates and are named in the view's header.
-  set estimated {}
   foreach port [get_ports *] {
     set port_name [get_full_name $port]
     if {$port_name in {clk ring_clk}} continue
@@ -273,35 +303,12 @@ if {$view eq "timing"} {
         foreach point [get_property $end points] {
           set inst [[get_property $point pin] instance]
           if {$inst ne "NULL" && [string match fake* [get_name [$inst cell]]]} {
-            lappend estimated "$port_name ($side, [get_full_name $inst])"
+            puts $report "estimate $port_name $side [get_full_name $inst]"
             break
           }
         }
       }
     }
   }
-  puts "timing view: [llength $estimated] port paths meet a macro"
-
-  write_timing_model -library_name $name -cell_name lichen_eq $views/$name.lib.raw
-  set input [open $views/$name.lib.raw]
-  set body [read $input]
-  close $input
-  set output [open $views/$name.lib w]
-  puts $output "/* lichen_eq at the $corner corner in mode $mode, from [file tail $::env(BUILD)]/final.odb and its SPEF."
-  puts $output "   Nominal delays: the block's 5% derate (10% on the macros) is not in the arcs."
-  puts $output "   Each output arc is one value for setup and hold alike, so at the outputs it is pessimistic"
-  puts $output "   for setup and optimistic for hold."
-  puts $output "   Estimate: the register files and SRAMs have only a typical timing view, used at every corner."
-  puts $output "   Ports whose worst path meets one of them:"
-  if {[llength $estimated]} {
-    foreach entry $estimated {
-      puts $output "     $entry"
-    }
-  } else {
-    puts $output "     none, every port's worst path runs through standard cells only."
-  }
-  puts $output "   Port drivers are left out. The clock insertion delay is inside the arcs. */"
-  puts -nonewline $output $body
-  close $output
-  file delete $views/$name.lib.raw
+  close $report
 }

@@ -51,13 +51,13 @@ run_check netlist same_file "$views/lichen_eq.v" "$build/final.v"
 run_check chains timeout 600 python3 scripts/views/check_chains.py "$views/lichen_eq.v" "$views/lichen_eq_chains.txt"
 
 # TIMING MODELS
-# Each model is timed by OpenSTA under the block's own budgets and compared with the block's
-# port slacks from the session that wrote it.
+# Each pair of models is timed by OpenSTA under the block's own budgets and compared with the
+# block's port slacks at the same corner and mode.
 for corner in slow fast; do
   for mode in func shift; do
     name=${corner}_$mode
-    run_check "liberty_$name" timeout 900 python3 scripts/views/check_liberty.py "$views/lichen_eq_$name.lib" \
-      "$build/9_views_$name.sdc" "$build/9_views_$name.ports" "$work/liberty_$name"
+    run_check "liberty_$name" timeout 900 python3 scripts/views/check_liberty.py "$views/lichen_eq_${name}_late.lib" \
+      "$views/lichen_eq_${name}_early.lib" "$build/9_views_$name.sdc" "$build/9_views_$name.ports" "$work/liberty_$name"
   done
 done
 

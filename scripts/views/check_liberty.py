@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
-"""Usage: check_liberty.py LIBERTY BLOCK_SDC BLOCK_PORTS WORK"""
+"""Usage: check_liberty.py LATE_LIBERTY EARLY_LIBERTY BLOCK_SDC BLOCK_PORTS WORK"""
 import math
 import os
 import re
 import subprocess
 import sys
 
-# The model's output arcs hold one value for setup and hold, later than the block's own
-# clock-to-output, so outputs get a wider bound than inputs. The resets are bounded by a
-# maximum delay that ignores clock latency, which the model cannot carry, and are not compared.
-TOLERANCE_PS = {"input": 5.0, "output": 75.0}
+# The late model is read for setup and the early one for hold. Neither may show more slack than
+# the block does. Their input checks are the block's own margins and their output arcs are
+# fitted to the block's arrivals at its own port loads, so only print rounding (below 0.01 ps)
+# should make them less optimistic than the block, and 0.5 ps bounds that. The resets are
+# bounded by a maximum delay that ignores clock latency, which a model cannot carry, and are
+# not compared.
+OPTIMISM_PS = 1.0
+PESSIMISM_PS = 0.5
 SKIPPED = {"clk", "ring_clk", "rst_n", "ring_rst_n"}
 
 
@@ -92,7 +96,7 @@ def budgets(sdc_text, references):
             if verb == "set_input_delay":
                 value += late if "-max" in words else early
             elif verb == "set_output_delay":
-                value -= early if "-max" in words else late
+                value -= late if "-max" in words else early
             else:
                 raise ValueError(f"reference pin on {verb}")
             command = f"{verb} {value:.4f} " + " ".join(words[2:])
@@ -103,32 +107,14 @@ def budgets(sdc_text, references):
     return "\n".join(kept) + "\n"
 
 
-def main():
-    if len(sys.argv) != 5:
-        fail(__doc__)
-    liberty, block_sdc, block_ports, work = sys.argv[1:]
-    os.makedirs(work, exist_ok=True)
-    try:
-        with open(liberty) as handle:
-            liberty_text = handle.read()
-        with open(block_ports) as handle:
-            block_slacks, references = read_ports(handle)
-        with open(block_sdc) as handle:
-            sdc_text = handle.read()
-        verilog, cell, pins = wrapper(liberty_text)
-        constraints = budgets(sdc_text, references)
-    except (OSError, ValueError) as error:
-        fail(str(error))
-    if not block_slacks or not references:
-        fail(f"{block_ports} holds no port slacks or no reference arrivals")
-    paths = {name: os.path.join(work, f"model.{name}") for name in ("v", "sdc", "log")}
+def model_slacks(liberty, late, early, constraints, work, name):
+    verilog, cell, pins = wrapper(liberty)
+    paths = {kind: os.path.join(work, f"{name}.{kind}") for kind in ("v", "sdc", "log")}
     with open(paths["v"], "w") as handle:
         handle.write(verilog)
     with open(paths["sdc"], "w") as handle:
         handle.write(constraints)
-
-    # MODEL TIMING
-    environment = dict(os.environ, CHECK_LIBERTY=liberty, CHECK_WRAPPER=paths["v"], CHECK_BUDGETS=paths["sdc"])
+    environment = dict(os.environ, CHECK_LATE=late, CHECK_EARLY=early, CHECK_WRAPPER=paths["v"], CHECK_BUDGETS=paths["sdc"])
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "liberty_ports.tcl")
     try:
         run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script], env=environment,
@@ -138,40 +124,76 @@ def main():
     with open(paths["log"], "w") as handle:
         handle.write(run.stdout + run.stderr)
     errors = [line for line in (run.stdout + run.stderr).splitlines() if line.startswith("Error")]
-    model_slacks, _ = read_ports(run.stdout.splitlines())
-    if run.returncode != 0 or errors or not model_slacks:
-        fail(f"sta on the model failed (exit {run.returncode}): {' '.join(errors[:3])}, see {paths['log']}")
+    slacks, _ = read_ports(run.stdout.splitlines())
+    if run.returncode != 0 or errors or not slacks:
+        fail(f"sta on the models failed (exit {run.returncode}): {' '.join(errors[:3])}, see {paths['log']}")
+    return cell, pins, slacks
+
+
+def main():
+    if len(sys.argv) != 6:
+        fail(__doc__)
+    late, early, block_sdc, block_ports, work = sys.argv[1:]
+    os.makedirs(work, exist_ok=True)
+    try:
+        texts = {}
+        for side, path in (("late", late), ("early", early)):
+            with open(path) as handle:
+                texts[side] = handle.read()
+        with open(block_ports) as handle:
+            block_slacks, references = read_ports(handle)
+        with open(block_sdc) as handle:
+            constraints = budgets(handle.read(), references)
+    except (OSError, ValueError) as error:
+        fail(str(error))
+    if not block_slacks or not references:
+        fail(f"{block_ports} holds no port slacks or no reference arrivals")
+
+    # MODEL TIMING
+    # The pair is read as the chip reads it, the late model for max and the early one for min.
+    try:
+        cell, pins, slacks = model_slacks(texts["late"], late, early, constraints, work, "pair")
+        if wrapper(texts["early"])[1:] != (cell, pins):
+            raise ValueError("the early and late models differ in cell or pins")
+    except ValueError as error:
+        fail(str(error))
 
     # COMPARISON
     differences = []
     compared = 0
-    worst = {"input": 0.0, "output": 0.0}
+    worst = {"setup": [0.0, 0.0], "hold": [0.0, 0.0]}
     for port in sorted(block_slacks):
         if port in SKIPPED:
             continue
-        if port not in model_slacks or pins.get(port) not in TOLERANCE_PS:
-            differences.append(f"{port}: not a signal pin of the model")
+        if port not in slacks or pins.get(port) not in ("input", "output"):
+            differences.append(f"{port}: not a signal pin of the models")
             continue
-        direction = pins[port]
-        for side, block, model in zip(("setup", "hold"), block_slacks[port], model_slacks[port]):
+        for index, check in enumerate(("setup", "hold")):
+            block = block_slacks[port][index]
+            model = slacks[port][index]
             if math.isinf(block) and math.isinf(model):
                 continue
             if math.isinf(block) or math.isinf(model):
-                differences.append(f"{port} {side}: slack {block} in the block, {model} from the model")
+                differences.append(f"{port} {check}: slack {block} in the block, {model} from the models")
                 continue
             compared += 1
-            worst[direction] = max(worst[direction], abs(model - block))
-            if abs(model - block) > TOLERANCE_PS[direction]:
-                differences.append(f"{port} {side}: slack {block:.1f} ps in the block, {model:.1f} ps from the model, "
-                                   f"{direction} tolerance {TOLERANCE_PS[direction]:.0f} ps")
+            difference = model - block
+            worst[check][0] = max(worst[check][0], difference)
+            worst[check][1] = min(worst[check][1], difference)
+            if difference > OPTIMISM_PS:
+                differences.append(f"{port} {check}: slack {block:.1f} ps in the block, {model:.1f} ps from the "
+                                   f"{'late' if check == 'setup' else 'early'} model, optimistic by {difference:.1f} ps")
+            elif difference < -PESSIMISM_PS:
+                differences.append(f"{port} {check}: slack {block:.1f} ps in the block, {model:.1f} ps from the "
+                                   f"{'late' if check == 'setup' else 'early'} model, pessimistic by {-difference:.1f} ps")
     for line in differences[:20]:
         print(line)
-    name = os.path.basename(liberty)
+    name = os.path.basename(late).replace("_late.lib", "")
     if differences or compared == 0:
-        fail(f"{len(differences)} of {compared} port slacks out of tolerance, {name}")
-    print(f"LIBERTY CHECK PASS: {name}, cell {cell}, {compared} port slacks agree, worst difference "
-          f"{worst['input']:.1f} ps at inputs (tolerance {TOLERANCE_PS['input']:.0f}) and "
-          f"{worst['output']:.1f} ps at outputs (tolerance {TOLERANCE_PS['output']:.0f})")
+        fail(f"{len(differences)} of {compared} port slacks out of bounds, {name}")
+    print(f"LIBERTY CHECK PASS: {name}, cell {cell}, {compared} port slacks within +{OPTIMISM_PS:.0f}/-{PESSIMISM_PS:.0f} ps, "
+          f"setup {worst['setup'][1]:+.2f} to {worst['setup'][0]:+.2f} ps, hold {worst['hold'][1]:+.2f} to {worst['hold'][0]:+.2f} ps")
+
 
 if __name__ == "__main__":
     main()

@@ -1,4 +1,5 @@
-read_liberty $::env(CHECK_LIBERTY)
+read_liberty -max $::env(CHECK_LATE)
+read_liberty -min $::env(CHECK_EARLY)
 read_verilog $::env(CHECK_WRAPPER)
 link_design lichen_eq_top
 read_sdc $::env(CHECK_BUDGETS)

@@ -58,6 +58,12 @@ def main():
     elif fault == "liberty_output":
         start, end = pin_block(text, "llr_data[7]")
         text = text[:start] + shift_values(text[start:end], "rising_edge", 100.0) + text[end:]
+    elif fault == "liberty_setup_optimistic":
+        start, end = pin_block(text, "smp_data[3]")
+        text = text[:start] + shift_values(text[start:end], "setup_rising", -3.0) + text[end:]
+    elif fault == "liberty_hold_optimistic":
+        start, end = pin_block(text, "llr_data[7]")
+        text = text[:start] + shift_values(text[start:end], "rising_edge", 3.0) + text[end:]
     elif fault == "liberty_pin_missing":
         start, end = pin_block(text, "ring_sdi")
         text = text[:start] + text[end:]

@@ -42,7 +42,7 @@ lef_check() {
 }
 
 liberty_check() {
-  python3 scripts/views/check_liberty.py "$1" "$build/9_views_$2.sdc" "$build/9_views_$2.ports" "$work/liberty_$3"
+  python3 scripts/views/check_liberty.py "$1" "$2" "$build/9_views_$3.sdc" "$build/9_views_$3.ports" "$work/liberty_$4"
 }
 
 # UNDAMAGED
@@ -77,7 +77,7 @@ rm -f "$work/keepout_lost.odb"
 for fault in chains_length chains_clock; do
   damage $fault "$views/lichen_eq_chains.txt" "$work/$fault.txt" || { not_prepared $fault; continue; }
   case $fault in
-    chains_length) pattern='^chain 7: length 538 in the description, 537' ;;
+    chains_length) pattern='^chain 7: length ([0-9]+) in the description, [0-9]+ in the netlist' ;;
     chains_clock)  pattern='^chain 15: clock clk in the description, ring_clk' ;;
   esac
   expect_failure $fault "$pattern" python3 scripts/views/check_chains.py "$views/lichen_eq.v" "$work/$fault.txt"
@@ -89,16 +89,29 @@ else
 fi
 
 # TIMING MODELS
-for fault in liberty_setup liberty_output liberty_pin_missing; do
-  damage $fault "$views/lichen_eq_slow_func.lib" "$work/$fault.lib" || { not_prepared $fault; continue; }
+late=$views/lichen_eq_slow_func_late.lib
+early=$views/lichen_eq_slow_func_early.lib
+for fault in liberty_setup liberty_output liberty_setup_optimistic liberty_pin_missing; do
+  damage $fault "$late" "$work/$fault.lib" || { not_prepared $fault; continue; }
   case $fault in
-    liberty_setup)       pattern='^smp_data\[3\] setup: ' ;;
-    liberty_output)      pattern='^llr_data\[7\] setup: ' ;;
-    liberty_pin_missing) pattern='^ring_sdi: not a signal pin of the model' ;;
+    liberty_setup)            pattern='^smp_data\[3\] setup: .* pessimistic by 50' ;;
+    liberty_output)           pattern='^llr_data\[7\] setup: .* pessimistic by 100' ;;
+    liberty_setup_optimistic) pattern='^smp_data\[3\] setup: .* optimistic by 3\.0' ;;
+    liberty_pin_missing)      pattern='early and late models differ in cell or pins' ;;
   esac
-  expect_failure $fault "$pattern" liberty_check "$work/$fault.lib" slow_func $fault
+  expect_failure $fault "$pattern" liberty_check "$work/$fault.lib" "$early" slow_func $fault
 done
-expect_failure liberty_corner 'out of tolerance, lichen_eq_fast_func.lib' liberty_check "$views/lichen_eq_fast_func.lib" slow_func corner
+if damage liberty_hold_optimistic "$early" "$work/liberty_hold_optimistic.lib"; then
+  expect_failure liberty_hold_optimistic '^llr_data\[7\] hold: .* optimistic by 3\.0' \
+    liberty_check "$late" "$work/liberty_hold_optimistic.lib" slow_func hold_optimistic
+else
+  not_prepared liberty_hold_optimistic
+fi
+# The writer's own model, before its output arcs are fitted, is late at the outputs for hold.
+expect_failure liberty_unfitted '^llr_\S+ hold: .* optimistic by' \
+  liberty_check "$build/9_views_slow_func.lib.raw" "$build/9_views_slow_func.lib.raw" slow_func unfitted
+expect_failure liberty_corner 'out of bounds, lichen_eq_fast_func' \
+  liberty_check "$views/lichen_eq_fast_func_late.lib" "$views/lichen_eq_fast_func_early.lib" slow_func corner
 
 # COPIES AND DRIVER
 mkdir -p "$work/copies" "$work/no_views"
