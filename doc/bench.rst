@@ -159,10 +159,16 @@ Synthesis reads the RTL with assertions ignored, and sign-off's mutation check s
 RTL without them, so they act only in RTL simulation. The butterfly's schedule assertions are
 listed in *Lichen-EQ specification*, *Butterfly schedule*.
 
-Verilator starts the RTL from zeros. With its random initialization
-(``+verilator+rand+reset+2``, seeds 1 to 3, cases workload, core_reset, ring_reset and
-resets_min) assertions failed at the first clock edge, before any reset had acted:
-``send_has_cause`` with seed 1 and ``write_bins_in_order`` with seeds 2 and 3. Without
-these assertions, ``slot_a_on_schedule`` failed in the same way with seed 3 (workload and
-core_reset tried). Sign-off's RTL runs start from zeros and its gate-level runs carry no
-assertions, so this is left open.
+Verilator starts the RTL from zeros. A simulation may instead start from random register
+values, and then a check can fire before any reset has acted. Every assertion therefore waits
+until two clock edges after its domain's reset was first seen high, through simulation-only
+registers with an initial value (``reset_seen``, ``reset_done``) that synthesis never reads.
+The checks of ``leq_ctl_frame`` and ``leq_dmp`` keep their earlier form, because moving them
+into the simulation-only sections changed the synthesized netlist. With random initialization
+(``+verilator+rand+reset+2``, seeds 1 to 10, cases workload, core_reset, ring_reset,
+resets_min, align and missed_pilot) all 60 runs passed. Before this gating,
+``send_has_cause``, ``write_bins_in_order``, ``engine_waits_for_switch``, ``reset_state`` of
+the control crossing, ``no_pair_in_reset`` and ``defaults_sent_after_reset`` failed at the
+first edges in such runs. Patched copies with the bin RAM read enable held high, or with the
+ring sending while core-ready is low, still stop at ``bin_reads_in_slots_b_d`` and
+``send_has_cause``.

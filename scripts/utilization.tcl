@@ -55,4 +55,6 @@ if {[llength $problems]} {
 set free_area [expr {$core_area - $keepout_area}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 puts [format "core %.1f um2, keep-out %.1f um2, standard cells %d with %.1f um2, macros %.1f um2" $core_area $keepout_area $cells $cell_area $macro_area]
-puts [format "UTILIZATION PASS: %.1f%% (starting target 54%%, report only)" $utilization]
+# The figure is reported, not judged: the 54% target applies to the starting placement, and
+# this database may be a later one.
+puts [format "UTILIZATION REPORT: %.1f%% of the free core area, not judged against the 54%% starting target" $utilization]
