@@ -18,17 +18,21 @@ and die on every side and the die at 1.3:1 with the margin included. With the di
 core area. The height was rounded to 2.16 um and the width to 0.432 um, the grids on which
 rows, sites and M4 pin tracks all agree.
 
+The floorplan report of run r13 gives these figures:
+
 ==============================  ====================
-quantity                        value
+quantity                        run r13
 ==============================  ====================
 die                             199.152 x 153.360 um
 die area                        30,542 um2 (limit 30,542)
 core                            29,038 um2
 macros                          5,988 um2
+standard cells at floorplan     10,493 um2
+starting utilization            56.8%
 ==============================  ====================
 
-The floorplan report gives the starting utilization of each synthesis (54.6% for the frozen
-RTL).
+The floorplan report gives the starting utilization of each synthesis. The netlist has grown
+since the freeze, so it now starts above the 54% that the outline was derived for.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -79,10 +83,12 @@ M7     VDD and VSS pairs every 3.6 um          the 1.87 um between pairs
 
 After the grid is built, the power-grid stage puts a routing blockage on every M6 and M7 gap
 between straps inside the keep-out, 0.08 um clear of the straps, so the block's own signals
-stay out. In run r10 only 26 nets crossed the keep-out on M6 or M7. The abstract cuts every
-routing blockage out of its layer's obstruction, so the chip's router sees these gaps as free.
-The M7 VDD straps at x = 91.584 and 102.384 um take landing points of the chip's M8 VDD strap
-at y = 54.0 um inside the keep-out.
+stay out. In the final DEF of run r13 no signal wire of the block lies inside the keep-out
+on M6 or M7. The blockages there are 1.868 um wide on M6 and 1.872 um on M7, with a 0.32 um
+slot between the two straps of each M7 pair as well. The abstract cuts every routing
+blockage out of its layer's obstruction, so the chip's router sees these gaps as free. In
+the layout of run r13 the M7 VDD straps at x = 91.584 and 102.384 um take landing points of
+the chip's M8 VDD strap at y = 54.0 um inside the keep-out.
 
 Pins
 ~~~~
@@ -112,13 +118,12 @@ The chip grid on M8 and M9 lands on the M7 straps, and the static drop is judged
 landing points alone (*Lichen-EQ integration notes*, section Power). Each net lands in one
 row every 43.2 um, VDD at y = 10.8 + 43.2k um and VSS at y = 32.4 + 43.2k um, so a load
 halfway between two rows of its net draws its current up to 21.6 um along M7 and across M6.
-That lateral path, not the vias into the macros, set the drop. Our own analysis (OpenROAD's
-analyze_power_grid with the kit's sheet and via resistances and sign-off's instance power)
-reads the same 5.32% and 6.58% as sign-off on run r10. Fed at every M7 strap every 5.4 um
-instead of at the landing points, the same database drops only 1.6% on VDD and 1.9% on VSS.
+That lateral path, not the vias into the macros, sets the drop (see History for the runs
+that showed it).
 
-The register files draw 9 mW each in sign-off's power figure, on 6 by 17 um to 8 by 28 um,
-so the grid is sized for them:
+The register files draw 6.05 mW each in sign-off's power figure of run r13 (the SRAMs
+3.09 mW), on 6.1 by 16.8 um (delay RAM) to 8.4 by 33.6 um (pilot RAM), so the grid is sized
+for them:
 
 * M7 and M6 straps are at the widest widths in the kit's width table (0.544 and 0.288 um),
   so the grid gains conductance by more straps. The M7 pitch of 3.6 um is a third of the
@@ -137,13 +142,11 @@ The drop per rail, against the limit of 3%:
 =============  ==================================  ======  ======  ===========
 database       grid and delay RAM                  VDD     VSS     analysis
 =============  ==================================  ======  ======  ===========
-run r10        M7 10.8 um, M6 5.4 um, south edge   5.32%   6.58%   sign-off
-run r10        M7 3.6 um, M6 2.7 um, lifted        2.36%   2.45%   sign-off, own
+run r13        M7 3.6 um, M6 2.7 um, lifted        2.35%   2.38%   sign-off
 =============  ==================================  ======  ======  ===========
 
-In both, the worst VDD point is the output RAM and the worst VSS point the delay RAM. The
-second row is the routed r10 database with its grid rebuilt and the delay RAM moved, cells
-left in place. ``scripts/ir_map.py`` draws the drop of every instance from the voltage files
+The worst VDD point is the output RAM (16.5 mV) and the worst VSS point the delay RAM
+(16.6 mV). ``scripts/ir_map.py`` draws the drop of every instance from the voltage files
 of sign-off's ir check, or of analyze_power_grid.
 
 Scan
@@ -162,8 +165,8 @@ chains:
 * ``scan_in[i]`` feeds the first flop of chain i and the last flop drives ``scan_out[i]``.
 
 SDFH has only an inverted output, so the shifted data inverts at every stage. The chains are
-listed in ``build/flow/scan_chains.txt``. With the current RTL they hold about 7,300 flops,
-some 470 a chain in the clk domain and about 200 in chain 15.
+listed in ``build/flow/scan_chains.txt``. In run r13 they hold 8,722 flops, 567 or 568 a
+chain in the clk domain and 206 in chain 15.
 
 Clock tree
 ~~~~~~~~~~
@@ -174,13 +177,12 @@ OpenROAD's, with a BUFx12f root, BUFx4 to BUFx12f in the tree and a buffer at le
 platform's average.
 
 Most of clk runs behind ten clock gates (the transform, butterfly, engine, demap and
-control each have at least one), and only about 200 registers are on the free-running tree.
-The tree builder puts the clock gates and the macro clock pins on a tree of their own. By
-default it groups up to four of them within 94 um under one leaf buffer, so those leaf nets
-ran 100 um and more. On the tree of run r09 one coefficient bank was clocked 60 ps late, and
-the two clock pins of one register file 100 ps apart. Each gate or macro now gets a leaf buffer beside it
-(clusters of two within 10 um). Register leaves are held to 16 sinks within 25 um, which
-also takes a level out of the large gated branches.
+control each have at least one), and in run r13 only 193 registers are on the free-running
+tree. The tree builder puts the clock gates and the macro clock pins on a tree of their own,
+25 sinks in run r13. Left to its defaults it grouped several of them under one leaf buffer,
+with long leaf nets and late macros (see History). Each gate or macro now gets a leaf buffer
+beside it (clusters of two within 10 um). Register leaves are held to 16 sinks within 25 um,
+which also takes a level out of the large gated branches.
 
 The builder balances each gated branch on its own and leaves the branches apart.
 ``flow/clock_balance.tcl`` measures the mean clock arrival at SS behind every gate, every
@@ -192,11 +194,12 @@ measured. A second pass does the same for every leaf buffer more than 10 ps earl
 every register that hangs on a trunk net, because the builder joins a few stray registers to
 a trunk buffer one level above the leaves. Macros are aimed 10 ps ahead of the target,
 because their clock-to-output is long, while the skew limit of 60 ps counts them as sinks.
+The own clock report of run r13 gives 44.1 ps of routed skew on clk at SS and 39.1 ps at FF.
 
 The register files and SRAMs stay on the tree that the builder gives them. Taking their
 clock pins off before the build and joining them to the register tree afterwards failed
 here: the free-running registers alone form that tree, its leaves lie far from most macros,
-and the long leaf nets clocked the macros 350 ps late.
+and the long leaf nets clocked the macros far too late.
 
 After the tree, the constraints are read again, so that the port budgets count from the
 registers' mean arrival, and setup and then hold are repaired with both corners loaded. The
@@ -206,27 +209,31 @@ hold repaired as well.
 
 The functional constraints cut the scan inputs, so a second session repairs hold in shift
 alone with a margin of 20 ps. Each scan input reaches the first cell of its chain through
-the port buffer and a long wire, whose early delay that session counts at half. The
-placement estimate of that stretch read 120 ps for ``scan_in[10]`` against 86 ps once
-routed and extracted (run r09), which took the whole margin.
+the port buffer and a long wire, whose early delay that session counts at half, because
+the placement estimate of that stretch came out well above the routed delay (see History).
 
 Routing
 ~~~~~~~
 
 Signals are routed on M2 to M7 and the clock on M4 to M7. M8 and M9 belong to the chip grid.
 Global routing keeps back 35% of M2, 30% of M3 and 25% of M4 to M7 for the detailed router.
-Setup and hold are repaired again on global-route parasitics. Filler and decoupling cells
-close the rows before detailed routing, so that the router sees them. The technology LEF
-states no antenna rules, so antenna repair finds nothing to do. The GDS merges the routed
-DEF with the kit's cell layouts. The register files and SRAMs have no layout in the kit and
-remain empty cells in it.
+In run r13, whose routing stages are those of run r12, global routing left no overflow and
+used 40.9% of M2, 34.4% of M3 and 17.5% of M4. The detailed router needed six passes and
+77 minutes, with 16,806 violations after the first, almost all on M2 and M3 (run record
+*r12: where the detailed router spent its time*). Setup and hold are repaired again on
+global-route parasitics. Filler and decoupling cells close the rows before detailed routing,
+so that the router sees them. The technology LEF states no antenna rules, so antenna repair
+finds nothing to do. The GDS merges the routed DEF with the kit's cell layouts. The register
+files and SRAMs have no layout in the kit and remain empty cells in it.
 
 ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setup misses left after routing are repaired on the extracted wires by threshold swaps
 alone. Every cell on a path within 5 ps of failing moves to SLVT, and a swapped cell on a
-path within 3 ps of a hold miss goes back to its own flavour. The flavours share every
+path within 3 ps of a hold miss goes back to its own flavour. The driver of every net with
+a pin over 300 ps of extracted slew at SS moves to SLVT as well. In run r13 this moved 128
+cells and two slew drivers to SLVT and restored 11 cells for hold. The flavours share every
 footprint and pin, so the routing stands and only the GDS is written again. Extraction for
 the ECO runs in a session of its own, because extraction drops the router's patches from
 the database that it runs on.
@@ -239,3 +246,24 @@ utilization, keep-out size, place, cells and metal, pin sides, macro orientation
 above M7, an SLVT share of at most 32% of the cells, and the 16 chains traced from port to
 port with their clock domains. ``tests/floorplan_check/run.sh`` damages a copy of a placed
 database once for each target and shows that the check fails on it.
+
+History
+~~~~~~~
+
+These figures come from earlier runs and explain the choices above. They do not describe the
+released layout.
+
+* Run r10, power grid: sign-off read a drop of 5.32% (VDD, at the output RAM) and 6.58% (VSS,
+  at the delay RAM) with the M7 straps at 10.8 um, the M6 straps at 5.4 um and the delay RAM
+  on the south edge. Our own analysis (OpenROAD's analyze_power_grid with the kit's sheet and
+  via resistances and sign-off's instance power) read the same. Fed at every M7 strap every
+  5.4 um instead of at the landing points, that database dropped only 1.6% and 1.9%. With the
+  grid rebuilt and the delay RAM lifted, cells left in place, it dropped 2.36% and 2.45%
+  (sign-off and own analysis).
+* Run r10, keep-out: 26 nets crossed the keep-out on M6 or M7.
+* Run r09, clock tree: the builder grouped up to four gates and macros within 94 um under one
+  leaf buffer, so those leaf nets ran 100 um and more. One coefficient bank was clocked
+  60 ps late and the two clock pins of one register file 100 ps apart.
+* Run r09, shift hold: the placement estimate from ``scan_in[10]`` to the first cell of its
+  chain read 120 ps against 86 ps once routed and extracted, which took the whole 20 ps
+  margin.
