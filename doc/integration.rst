@@ -7,7 +7,7 @@ chip needs to place, connect, time and power the block. Ports and registers are 
 *Lichen-EQ interface*, and the floorplan is derived in *Lichen-EQ specification*, section
 Floorplan and physical design.
 
-Every figure below comes from the database of run r13 (commit 8d36302, signed off) and from the views that ``make views`` wrote from it, unless a row
+Every figure below comes from the database of run r14 (commit 330bd49, release 1.0.1, signed off; its layout equals that of run r13) and from the views that ``make views`` wrote from it, unless a row
 names another source. Figures that rest on the register files' and SRAMs' typical-only
 timing views or on their stated power are estimates, and are marked so.
 
@@ -50,7 +50,7 @@ arcs are the block's own margins at each input. OpenROAD's model writer gives ea
 clock-to-output arc the latest arrival at the port, which would be optimistic for hold, so
 the generator moves each output's rise and fall tables until, at the port's own load (the
 budget table's load plus the pin's net inside the block), they give the block's latest
-arrival in the late model and its earliest arrival in the early one. On the r13 database the
+arrival in the late model and its earliest arrival in the early one. On the r14 database the
 early arcs lie 15.4 to 38.7 ps before the writer's at SS and 6.7 to 17.4 ps before them at
 FF, and the late arcs 0.4 to 2.9 ps after them. At a load other than the budget table's, an
 arc follows the slope of the writer's table.
@@ -83,7 +83,7 @@ left corner in block coordinates. The core lies 2.16 um inside every edge.
 
 Every signal pin is a 0.024 x 0.084 um shape at the die edge, on M4 on the west and east
 edges and on M5 on the south edge. The table gives each port's centres along its edge, from
-the lower (west) end. It is generated from the r13 database by ``scripts/views/pin_table.tcl``.
+the lower (west) end. It is generated from the r13 database, whose layout run r14 repeats, by ``scripts/views/pin_table.tcl``.
 
 ============== ====== ===== ===== ===== ======================
 port           dir    bits  edge  layer centre along edge (um)
@@ -131,7 +131,7 @@ from the landing points down to the cell pins. The drop in the chip grid above t
 points is not included and must be budgeted at the chip.
 
 =====  ========================  ==============================================================
-rail   static drop (r13)         worst point
+rail   static drop (r14)         worst point
 =====  ========================  ==============================================================
 VDD    2.35% (16.5 mV)           output RAM, ``u_fft.u_output_ram``, at (192.5, 76.6) um
 VSS    2.38% (16.6 mV)           first-stage delay RAM, ``u_fft.u_delay1.u_delay_ram``, at
@@ -169,7 +169,7 @@ Clocks
 to 1.8 ns, and the chip needs no constraint between the two clocks. The insertion delay is the
 mean clock arrival at the registers, and the skew is the spread of the arrivals, from the clk
 pin (or the ring_clk pin) to each register's clock pin. The figures come from
-``scripts/clock_report.tcl`` on the r13 database with its SPEF.
+``scripts/clock_report.tcl`` on the r14 database with its SPEF.
 
 =========  ======  ========  ==========  ==============  ==============  =========
 clock      corner  sinks     period      insertion (ps)  range (ps)      skew (ps)
@@ -210,7 +210,7 @@ with BUFx2_ASAP7_75t_R and every other input with BUFx4_ASAP7_75t_R. The timing 
 the drivers out, and the chip times its own. The clock uncertainty is 27 ps for setup on
 ``clk`` in func, 300 ps on both clocks at 100 MHz, and 8 ps for hold everywhere.
 
-In the r13 sign-off run setup is met at SS with 5.1 ps to spare, and hold is met in both
+In the r14 sign-off run setup is met at SS with 5.1 ps to spare, and hold is met in both
 modes at every corner (4.8 ps at FF, 15.1 ps in shift at SS).
 
 Resets

@@ -23,17 +23,23 @@ r10  51bc187   ECO and sign-off    met       0.0       met    0        0     11,
 r11  fcae934   ECO and sign-off    +6.8      0.0       5.3    0        0     n/a       82,282   `r11_closure_flow.rst`
 r12  503e091   clean sign-off run  +5.1      0.0       4.8    0        0     11,701    87,457   `r12_clean_signoff.rst`
 r13  8d36302   ECO and sign-off    +5.1      0.0       4.8    0        0     11,701    87,457   `r13_release.rst`
+r14  330bd49   clean sign-off run  +5.1      0.0       4.8    0        0     11,701    87,457   `r14_release.rst`
 ==== ========= =================== ========= ========= ====== ======== ===== ========= ======== =============================
 
 The area of r01 is the scan netlist's standard-cell area at the floorplan, before repair.
 The TNS of r07, r08 and r09 is -13.3 ps, -32.4 ps and -18.4 ps. Run r11 put the RTL of
 commit b24cf89 through the flow of commit fcae934; its database was lost with the machine
 before its cell area was read. Run r13 reused the stages of r12 up to detailed routing,
-whose inputs it shares byte for byte, and ran the ECO and everything after it anew. The
-layout picture ``layout.png`` and the drop map ``ir_drop.png`` are from run r13, made by
-``make picture`` and ``scripts/ir_map.py``. ``signoff.csv`` holds the main figures of run
-r13, written by ``signoff run --record``, and sign-off's record check compares each later
-run with it.
+whose inputs it shares byte for byte, and ran the ECO and everything after it anew. Run r14
+is release 1.0.1, built from an empty folder in one go, and its layout equals r13's. The
+layout picture ``layout.png`` and the drop map ``ir_drop.png`` are from run r14 (the same
+bytes as from r13), made by ``make picture`` and ``scripts/ir_map.py``. ``signoff.csv`` holds
+the main figures of runs r13 and r14, which are equal, written by ``signoff run --record``,
+and sign-off's record check compares each later run with it. ``r12_detail_route.rst``
+studies the detailed routing of run r12, which r13 reused.
+
+Releases are named by commit. Release 1.0 is commit d523624, which records run r13 of commit
+8d36302. Release 1.0.1 is commit 330bd49, run r14; the commits after it record the run.
 
 RTL freeze
 ----------

@@ -191,7 +191,7 @@ def main():
     name = os.path.basename(late).replace("_late.lib", "")
     if differences or compared == 0:
         fail(f"{len(differences)} of {compared} port slacks out of bounds, {name}")
-    print(f"LIBERTY CHECK PASS: {name}, cell {cell}, {compared} port slacks within +{OPTIMISM_PS:.0f}/-{PESSIMISM_PS:.0f} ps, "
+    print(f"LIBERTY CHECK PASS: {name}, cell {cell}, {compared} port slacks within +{OPTIMISM_PS:.1f}/-{PESSIMISM_PS:.1f} ps, "
           f"setup {worst['setup'][1]:+.2f} to {worst['setup'][0]:+.2f} ps, hold {worst['hold'][1]:+.2f} to {worst['hold'][0]:+.2f} ps")
 
 

@@ -10,17 +10,22 @@ phase of each polarization from a pilot-aided reference and sends 5-bit max-log 
 
 ![Routed block](runs/layout.png)
 
-Routed block of run r13: macros dark, the process-monitor keep-out pink, registers coloured
+Routed block of run r14: macros dark, the process-monitor keep-out pink, registers coloured
 by unit (transform blue, butterfly orange, engine green, phase and demap red, control
 purple, ring brown), other cells and fill grey.
 
-**Status: signed off, release 1.0.** Run r13 gave `SIGNOFF PASS` for `lichen_eq`, and the
-project's own scripts and view checks passed on the same database. Run r13 is `make signoff`
-at commit 8d36302. It reused the stages up to detailed routing from run r12, a `make signoff`
-of commit 503e091 on a fresh clone with an empty build folder, whose stage inputs are the
-same byte for byte, and ran the ECO stage and everything after it anew. Release 1.0 is the
-commit that records run r13 (tag `v1.0`). The figures below come from run r13 unless a row
-names another source. Later commits change documents only.
+**Status: signed off, release 1.0.1 (commit 330bd49).** Run r14 is `make signoff` at commit
+330bd49 on a fresh clone with an empty build folder, in one go. It gave `SIGNOFF PASS` for
+`lichen_eq`, the project's own scripts and view checks passed on the same database, and
+`signoff run --release` on that build passed too. The figures below come from run r14
+unless a row names another source. Later commits record the run and change documents
+only.
+
+Releases are named by commit; the repository carries no tags. Release 1.0 is commit d523624
+(figures of run r13 at commit 8d36302). Release 1.0.1 changes no layout: its routed database
+is the same as release 1.0's. It corrects the hand-off views (a late model for setup and an
+early model for hold, checked one-sided), gates the RTL assertions on their reset without
+changing the netlist, and adds the bench case phasor_reset.
 
 ## Targets and results
 
@@ -33,7 +38,7 @@ names another source. Later commits change documents only.
 | sample input delay | 410 ps | met; inputs registered at the west edge | sign-off |
 | LLR output delay | 500 ps | met | sign-off |
 | port registers' clock | near the mean arrival | met, port skew 42 ps | sign-off clocks check |
-| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um (30,542 um2), 56.8% at the floorplan, 62.2% routed (own count) | floorplan report, own script |
+| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um (30,542 um2); **56.8% at the floorplan, not met** (open, see below); 62.2% routed (own count) | floorplan report, own script |
 | keep-out | 20 x 20 um, centred, 40% up, no cells, no M1-M5 | placement and M1-M5 routing blockage; M6 and M7 gaps left to the chip | CI, sign-off |
 | signal layers | M1 to M7 | routed on M2 to M7, no router violation, no open or short | sign-off |
 | slew and load | Liberty limits | met; worst slew 0.298 ns against 0.32 ns at SS | sign-off |
@@ -45,7 +50,7 @@ names another source. Later commits change documents only.
 | 64-bin update | within 4,096 cycles at 12 entries | 1,027 cycles | bench, `FIGURE update_cycles` |
 | LLR rate | one X/Y pair per 16 cycles | 16 cycles | bench, `FIGURE llr_interval_cycles` |
 | carrier offset | tracked range stated | +-25 kHz; the model locks by the second bank at 0, +-22.4 and +-25 kHz, eight channel draws, both modulations | model tests |
-| bit-exact to the model | every narrowing rounds half up, then saturates | 11 of 11 default bench cases pass, on the RTL and on the synthesized and final netlists | sign-off |
+| bit-exact to the model | every narrowing rounds half up, then saturates | 12 of 12 default bench cases pass, on the RTL and on the synthesized and final netlists | sign-off |
 
 The design is one flat level, so there is no hierarchy to time flat. Figures that touch the
 register files and SRAMs rest on their typical-only timing views and stated power, and are
@@ -58,35 +63,50 @@ Closed:
 * Specification, interface notes, design review table, Python model and RTL of every unit,
   at full size. The RTL froze at commit 05f189a and changed after that only for the faults
   named in the commit messages (registers that synthesis merged, the default noise load, the
-  pilot-aided carrier reference, a refused-pair counter that no input could raise).
-* Self-checking top-level testbench, written from the interface notes, with eleven cases in
+  pilot-aided carrier reference, a refused-pair counter that no input could raise). Commit
+  d3df56d changed only simulation-only code, and synthesis gives the same netlist byte for
+  byte.
+* Self-checking top-level testbench, written from the interface notes, with twelve cases in
   the default set and a sweep of all 32 alignment offsets when asked for. All pass
   bit-exactly and to the exact LLR cycle. Sign-off's design, bench, coverage (97.2% of lines,
   92.8% of branches) and mutation checks (28 of 30, 19 of 20) pass, and CI runs them.
+* Every RTL assertion waits until its domain's reset has acted, so simulations that start
+  from random register values pass (60 runs, ten seeds).
 * Constraints for modes func and shift, and the flow from synthesis to GDS: scan
   replacement and stitching, floorplan, power grid, placement, a clock tree with one leaf for
   each clock gate and macro and balancing across them, hold repair in both modes, routing,
   fill, the threshold-swap ECO for setup and slew on the routed database, extraction and GDS.
-* Sign-off: `SIGNOFF PASS` in run r13.
+* Sign-off: `SIGNOFF PASS` in run r14, and `signoff run --release` passes on its build.
 * Own scripts on the routed netlist: scan shift through all 16 chains, four-state reset,
-  SLVT share, utilization, clock skew and insertion delay.
-* Hand-off views by `make views`, each checked against its database by `make check-views`.
+  SLVT share, utilization (reported, not judged), clock skew and insertion delay.
+* Hand-off views by `make views`. Each corner and mode has a late timing model for setup and
+  an early one for hold, both equal to the block's own port timing within 0.01 ps at its port
+  loads. `make check-views` checks every view against its database, the models one-sided
+  (at most 1 ps optimistic, 0.5 ps pessimistic), and `make check-views-faults` catches every
+  damaged copy, optimistic models among them.
 
 Open and known weaknesses, none of them a sign-off miss:
 
-* Two mutants survive in every draw (a ring send while core-ready is low, a bin RAM read
-  enable held high). RTL assertions catch both in simulation, but sign-off's mutation check
-  runs without assertions. A third, the phasor's running flag left set at reset, changes no
-  port. The test plan gives the argument for each.
-* The Liberty models' output arcs differ from the block's own timing by up to 69 ps at SS,
-  inside the 75 ps tolerance of the view check. The integration notes give the margin the
-  chip must keep.
+* Starting utilization is 56.8% at the floorplan (run r12; r14 gives the same), on the
+  outline fixed at RTL freeze, against 54% in the specification. The outline gave 54.6% at
+  the freeze, and the later RTL fixes grew the cells. Recovering it is left for the next
+  job.
+* Three mutants survive in every draw. Two (a ring send while core-ready is low, a bin RAM
+  read enable held high) are caught by RTL assertions, but sign-off's mutation check runs
+  without assertions and the bench may not reach inside the design to check macro pins or
+  crossing signals. The third, the phasor's running flag left set at reset, changes no port:
+  the case phasor_reset resets the core inside the phasor's run and passes with the flag's
+  reset removed. The test plan gives the argument for each.
+* Detailed routing took 77 minutes in run r12, with 16,806 violations after the first pass,
+  71% of them on M2 and mostly end-of-line rules, at low global-route use. Where on the die
+  they lay is not settled (run record *r12: where the detailed router spent its time*).
 * 32APSK at -6 dB input has one or two symbol errors in 448 on one strongly mixed channel
   draw. The first bank after a core reset starts up to 19.7 degrees off at 22.4 kHz.
 * The reset sweep leaves out the 29 of 210 offsets that fall within 0.5 ns of a `ring_clk`
-  edge. Three RTL assertions (`send_has_cause`, `write_bins_in_order`, `slot_a_on_schedule`)
-  fail in a simulation that starts from random register values, before the first reset.
+  edge.
 * 3,287 hold buffers, mostly for scan hops in shift.
+* Sign-off's RTL comparison rests 590 of 27,953 compare points on random cycles rather than
+  a proof.
 
 ## Running
 
@@ -101,7 +121,7 @@ off.
 | `make ci` | sign-off's lock, design, bench, coverage and mutation checks, the flow to detailed placement without timing repair, `signoff --early` on the placed database, the floorplan check, the model tests |
 | `make place` | synthesis, scan replacement, floorplan, power grid, global placement, scan stitching, detailed placement with timing repair, into `build/flow/` |
 | `make final` | the flow on to the clock tree, routing, fill, the threshold-swap ECO on the routed database, extraction and `build/flow/final.gds` |
-| `make views` | hand-off views into `build/flow/views`: GDS, abstract LEF, Liberty for SS and FF in func and shift, netlist, chain list, SPEF, SDC |
+| `make views` | hand-off views into `build/flow/views`: GDS, abstract LEF, late (setup) and early (hold) Liberty for SS and FF in func and shift, netlist, chain list, SPEF, SDC |
 | `make check-views` | checks each view against the database it came from; `make check-views-faults` requires each check to fail on a damaged copy |
 | `make signoff` | the whole flow to GDS with the ECO, the views, `signoff run --record`, the own scripts and the view checks (hours; outside CI) |
 | `make picture` | the layout picture `runs/layout.png` from the final database |
