@@ -18,8 +18,8 @@ purple, ring brown), other cells and fill grey.
 330bd49 on a fresh clone with an empty build folder, in one go. It gave `SIGNOFF PASS` for
 `lichen_eq`, the project's own scripts and view checks passed on the same database, and
 `signoff run --release` on that build passed too. The figures below come from run r14
-unless a row names another source. Later commits record the run and change documents
-only.
+unless a row names another source. Later commits record the run; besides documents they
+change only how the Liberty check prints its bound.
 
 Releases are named by commit; the repository carries no tags. Release 1.0 is commit d523624
 (figures of run r13 at commit 8d36302). Release 1.0.1 changes no layout: its routed database
