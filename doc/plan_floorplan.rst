@@ -12,27 +12,23 @@ Outline
 
 The outline was fixed at the RTL freeze and no longer follows the netlist, so that an RTL
 change cannot move the block's edges or pins. It was derived then from the scan netlist and
-the macros at a starting utilization of 54%, with a margin of 2.16 um (eight rows) between core
-and die on every side and the die at 1.3:1 with the margin included. With the die height
-``h`` and the margin ``m``, the height solves ``(1.3 h - 2m)(h - 2m) = A``, where ``A`` is the
-core area. The height was rounded to 2.16 um and the width to 0.432 um, the grids on which
-rows, sites and M4 pin tracks all agree.
+the macros at 54% of the whole core, with a margin of 2.16 um (eight rows) between core and
+die on every side and the die at 1.3:1 with the margin included. With the die height ``h``
+and the margin ``m``, the height solves ``(1.3 h - 2m)(h - 2m) = A``, where ``A`` is the core
+area. The height was rounded to 2.16 um and the width to 0.432 um, the grids on which rows,
+sites and M4 pin tracks all agree.
 
-The floorplan report of run r13 gives these figures:
+Utilization
+~~~~~~~~~~~
 
-==============================  ====================
-quantity                        run r13
-==============================  ====================
-die                             199.152 x 153.360 um
-die area                        30,542 um2 (limit 30,542)
-core                            29,038 um2
-macros                          5,988 um2
-standard cells at floorplan     10,493 um2
-starting utilization            56.8%
-==============================  ====================
-
-The floorplan report gives the starting utilization of each synthesis. The netlist has grown
-since the freeze, so it now starts above the 54% that the outline was derived for.
+Utilization is the area of the standard cells, well taps included, and the macros, divided
+by the core area less the keep-out. The keep-out holds no cell, so the room that placement,
+the clock tree and timing repair have to work in is the core without it. Taps take row space
+like any other cell. Fillers and decaps only close gaps and are not counted. The starting
+utilization is this figure on the floorplan database, before placement adds any buffer, and
+its target is 54%. The floorplan report gives it with the whole-core figure beside it, and the
+utilization script judges it (see Checks). On this outline 54% leaves 9,476 um2 for
+standard cells and taps beside the 5,988 um2 of macros.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -242,10 +238,14 @@ Checks
 ~~~~~~
 
 ``scripts/check_floorplan.tcl`` holds a placed database to the targets above: outline ratio,
-utilization, keep-out size, place, cells and metal, pin sides, macro orientation, no metal
+utilization (50 to 68% once placed, on the same definition), keep-out size, place, cells and metal, pin sides, macro orientation, no metal
 above M7, an SLVT share of at most 32% of the cells, and the 16 chains traced from port to
 port with their clock domains. ``tests/floorplan_check/run.sh`` damages a copy of a placed
 database once for each target and shows that the check fails on it.
+
+``scripts/utilization.tcl`` judges the starting utilization of the floorplan database against
+54% and runs with the other own scripts after sign-off. It fails on the floorplan of release
+1.0.1, which starts at 58.0%.
 
 History
 ~~~~~~~

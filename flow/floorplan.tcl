@@ -159,6 +159,8 @@ set_io_pin_constraint -pin_names [get_ports {clk rst_n ring_* scan_*}] -region b
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.432
 
 # REPORT
+# Utilization counts standard cells, taps included, and macros against the core less the
+# keep-out, where no cell may stand. The whole-core figure is given beside it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -166,14 +168,17 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match TAP* [$master getName]]} {
+  } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set report [open $::env(BUILD)/3_floorplan.rpt w]
 set core [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
-puts $report [format "die %.3f x %.3f um, core %.1f um2" $width $height $core]
-puts $report [format "standard cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core}]]
+set keepout_area [expr {($keepout_right - $keepout_left) * ($keepout_top - $keepout_bottom)}]
+puts $report [format "die %.3f x %.3f um, core %.1f um2, keep-out %.1f um2" $width $height $core $keepout_area]
+puts $report [format "standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts $report [format "utilization %.1f%% of the core less the keep-out (%.1f%% of the whole core)" \
+  [expr {100 * ($cell_area + $macro_area) / ($core - $keepout_area)}] [expr {100 * ($cell_area + $macro_area) / $core}]]
 puts $report [format "keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
 dict for {name where} $placed {
   lassign $where x y orientation

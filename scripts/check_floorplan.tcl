@@ -51,9 +51,14 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-set utilization [expr {100 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set free_area [expr {$free_area - [um [$box dx]] * [um [$box dy]]}]
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / $free_area}]
 verdict outline [expr {abs($width / $height - 1.3) < 0.01}] [format "%.3f x %.3f um, aspect %.3f" $width $height [expr {$width / $height}]]
-verdict utilization [expr {$utilization >= 50.0 && $utilization <= 68.0}] [format "%.1f%% of the core (50 to 68 allowed)" $utilization]
+verdict utilization [expr {$utilization >= 50.0 && $utilization <= 68.0}] [format "%.1f%% of the core less the keep-out (50 to 68 allowed)" $utilization]
 
 # KEEP-OUT
 set keepout {}

@@ -2,7 +2,7 @@
 # Usage: scripts/own_checks.sh [BUILD_FOLDER]
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
-for name in CHECK_DB CHECK_NETLIST CHECK_SPEF CHECK_WORK; do
+for name in CHECK_DB CHECK_START_DB CHECK_NETLIST CHECK_SPEF CHECK_WORK; do
   if [ -n "${!name:-}" ]; then
     export "$name=$(realpath -m "${!name}")"
   fi
@@ -11,7 +11,8 @@ build=$(realpath -m "${1:-$root/build/flow}")
 cd "$root"
 
 # INPUTS
-# CHECK_DB, CHECK_NETLIST and CHECK_SPEF override the final views of the build folder.
+# CHECK_DB, CHECK_NETLIST and CHECK_SPEF override the final views of the build folder, and
+# CHECK_START_DB the floorplan that utilization is judged on.
 export CHECK_DB=${CHECK_DB:-$build/final.odb}
 netlist=${CHECK_NETLIST:-$build/final.v}
 stitch_report=$build/5_2_scan_stitch.rpt
@@ -52,7 +53,7 @@ run_check() {
 run_check scan_shift scripts/scan_shift/run.sh "$netlist" "$stitch_report"
 run_check reset_sim scripts/reset_sim/run.sh "$netlist"
 run_check slvt_share openroad_check scripts/slvt_share.tcl
-run_check utilization openroad_check scripts/utilization.tcl
+run_check utilization env CHECK_DB="${CHECK_START_DB:-$build/3_floorplan.odb}" timeout 1800 openroad -no_init -no_splash -threads 4 -exit scripts/utilization.tcl
 run_check clock_report openroad_check scripts/clock_report.tcl
 
 echo "$passed passed, $failed failed"

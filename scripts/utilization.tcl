@@ -54,7 +54,12 @@ if {[llength $problems]} {
 
 set free_area [expr {$core_area - $keepout_area}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
+set whole [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "core %.1f um2, keep-out %.1f um2, standard cells %d with %.1f um2, macros %.1f um2" $core_area $keepout_area $cells $cell_area $macro_area]
-# The figure is reported, not judged: the 54% target applies to the starting placement, and
-# this database may be a later one.
-puts [format "UTILIZATION REPORT: %.1f%% of the free core area, not judged against the 54%% starting target" $utilization]
+puts [format "whole core %.1f%%" $whole]
+
+# STARTING TARGET
+# The database is the floorplan, before placement adds any buffer.
+set verdict [expr {$utilization <= 54.0 ? "PASS" : "FAIL"}]
+puts [format "UTILIZATION %s: %.1f%% of the core less the keep-out, target 54%%" $verdict $utilization]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]

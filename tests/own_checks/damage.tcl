@@ -93,6 +93,16 @@ switch $fault {
       odb::dbBlockage_destroy $blockage
     }
   }
+  utilization_over {
+    # One scan flop more for every ten standard cells, unplaced.
+    set flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [incr count] % 10 == 0} {
+        odb::dbInst_create $block $flop extra_flop_$count
+      }
+    }
+  }
   clock_late {
     # Twelve hold buffers go in front of one flop's clock pin, at the flop.
     foreach inst [$block getInsts] {

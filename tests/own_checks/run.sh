@@ -2,7 +2,7 @@
 # Usage: tests/own_checks/run.sh [BUILD_FOLDER]
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
-for name in CHECK_DB CHECK_NETLIST CHECK_SPEF CHECK_WORK; do
+for name in CHECK_DB CHECK_START_DB CHECK_NETLIST CHECK_SPEF CHECK_WORK; do
   if [ -n "${!name:-}" ]; then
     export "$name=$(realpath -m "${!name}")"
   fi
@@ -10,6 +10,7 @@ done
 build=$(realpath -m "${1:-$root/build/flow}")
 cd "$root"
 database=${CHECK_DB:-$build/final.odb}
+start_database=${CHECK_START_DB:-$build/3_floorplan.odb}
 netlist=${CHECK_NETLIST:-$build/final.v}
 stitch_report=$build/5_2_scan_stitch.rpt
 work=${CHECK_WORK:-$(mktemp -d)}
@@ -21,9 +22,10 @@ echo "database $database, netlist $netlist, work in $work"
 
 openroad_run=(timeout 1800 openroad -no_init -no_splash -threads 4 -exit)
 
-# A damaged copy of the database, or of the netlist when the name ends in .v.
+# A damaged copy of the database, or of the netlist when the name ends in .v. The copy comes
+# from the final database unless a third argument names another.
 damage() {
-  FAULT=$1 DAMAGED=$2 CHECK_DB=$database "${openroad_run[@]}" tests/own_checks/damage.tcl > "$work/damage_$1.log" 2>&1 \
+  FAULT=$1 DAMAGED=$2 CHECK_DB=${3:-$database} "${openroad_run[@]}" tests/own_checks/damage.tcl > "$work/damage_$1.log" 2>&1 \
     && grep -q "^DAMAGED $1" "$work/damage_$1.log"
 }
 
@@ -102,10 +104,15 @@ fi
 expect_failure slvt_missing '^SLVT SHARE FAIL: no database' env CHECK_DB="$work/none.odb" "${openroad_run[@]}" scripts/slvt_share.tcl
 
 # UTILIZATION
-if damage keepout_lost "$work/keepout_lost.odb"; then
+if damage keepout_lost "$work/keepout_lost.odb" "$start_database"; then
   expect_failure keepout_lost '^UTILIZATION FAIL: cannot be computed' env CHECK_DB="$work/keepout_lost.odb" "${openroad_run[@]}" scripts/utilization.tcl
 else
   not_prepared keepout_lost
+fi
+if damage utilization_over "$work/utilization_over.odb" "$start_database"; then
+  expect_failure utilization_over '^UTILIZATION FAIL: .* target 54%' env CHECK_DB="$work/utilization_over.odb" "${openroad_run[@]}" scripts/utilization.tcl
+else
+  not_prepared utilization_over
 fi
 expect_failure utilization_missing '^UTILIZATION FAIL: no database' env CHECK_DB="$work/none.odb" "${openroad_run[@]}" scripts/utilization.tcl
 
