@@ -33,11 +33,11 @@ $(LIB_DIR):
 
 # SYNTHESIS
 $(BUILD)/1_synth.sig: FORCE
-	$(call signature,flow/synth.tcl design.json $(RTL_FILES),$(VT_LIST) $(DONT_USE) $(SYNTH_UNITS) $(SYNTH_CLOCK_PS) $(TIE_HIGH) $(TIE_LOW))
+	$(call signature,flow/synth.tcl design.json $(RTL_FILES),$(VT_LIST) $(DONT_USE) $(SYNTH_UNITS) $(SYNTH_CLOCK_PS) $(SYNTH_LOAD) $(TIE_HIGH) $(TIE_LOW))
 
 $(BUILD)/synth.v: $(BUILD)/1_synth.sig $(SLOW_LIBS)
 	OUT_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" RTL_INC=rtl SLOW_LIBS="$(SLOW_LIBS)" FLOP_LIB=$(SLOW_FLOP_LIB) \
-	  DONT_USE="$(DONT_USE)" SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_CLOCK_PS=$(SYNTH_CLOCK_PS) \
+	  DONT_USE="$(DONT_USE)" SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_CLOCK_PS=$(SYNTH_CLOCK_PS) SYNTH_LOAD=$(SYNTH_LOAD) \
 	  TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" \
 	  yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 	python3 scripts/unit_cells.py $(BUILD)/synth_units.txt | tee $(BUILD)/synth_units_summary.txt
@@ -221,6 +221,12 @@ check-own: $(FINAL_GDS)
 
 check-own-faults: $(FINAL_GDS)
 	tests/own_checks/run.sh $(BUILD)
+
+# Where the first routing pass left its violation markers, by region of the floorplan.
+.PHONY: route-markers
+route-markers: $(BUILD)/7_2_detail_route.odb
+	set -o pipefail; CHECK_DB=$(BUILD)/7_2_detail_route.odb MARKERS=$(BUILD)/7_2_route_drc.rpt-0.rpt \
+	  $(OPENROAD) scripts/route_markers.tcl | tee $(BUILD)/7_2_route_markers.rpt
 
 # SIGN-OFF
 # The whole sign-off on the final database, recording its figures in runs/signoff.csv, then the

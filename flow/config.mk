@@ -28,6 +28,7 @@ SYNTH_UNITS := leq_ctl leq_ring leq_fft leq_bfly leq_eng leq_dmp
 # ABC maps for logic delay alone, so its target leaves room for clock-to-output, setup and the
 # 27 ps uncertainty of the 909 ps period; at 909 every adder stage came out a full period long.
 SYNTH_CLOCK_PS := 760
+SYNTH_LOAD := 3.9
 TIE_HIGH := TIEHIx1_ASAP7_75t_R H
 TIE_LOW := TIELOx1_ASAP7_75t_R L
 

@@ -21,6 +21,9 @@ check_placement -verbose
 # Signals stay on M2 to M7 (set_routing_layers in the timing set-up); M8 and M9 belong to the
 # chip grid. The keep-out's M1 to M5 obstruction is in the database, so the router leaves it
 # clear.
+# Every iteration's markers are written, the first pass to 7_2_route_drc.rpt-0.rpt, because
+# the -drc_report_iter_step option never reports the first pass.
+set_debug_level DRT report 1
 detailed_route -output_drc $::env(BUILD)/7_2_route_drc.rpt -output_maze $::env(BUILD)/7_2_maze.log \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(BUILD)/7_2_antenna.rpt

@@ -70,15 +70,20 @@ opt
 setundef -zero
 
 # LOGIC
-# ABC sees every output loaded like four buffer inputs.
+# ABC sees every output loaded with SYNTH_LOAD fF.
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
-puts $constraints "set_load 3.9"
+puts $constraints "set_load $::env(SYNTH_LOAD)"
 close $constraints
 abc -D $::env(SYNTH_CLOCK_PS) {*}$liberty {*}$dont_use -constr $out/abc.constr
 splitnets
 opt_clean -purge
 hilomap -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+
+# CELL NAMES
+# Mapped cells get names inside their unit, so that flattening prefixes them with the unit's
+# instance (u_eng.cell_12) and area and power can be split by unit.
+yosys rename -enumerate -pattern cell_% t:*_ASAP7_75t_*
 
 # UNIT REPORT
 tee -o $out/synth_units.txt stat -top lichen_eq {*}$liberty {*}$macro_liberty
