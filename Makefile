@@ -100,7 +100,7 @@ place: $(BUILD)/5_3_detail_place.odb
 
 # CLOCK TREE
 $(BUILD)/6_cts.sig: $(BUILD)/5_3_detail_place.odb FORCE
-	$(call signature,$(BUILD)/5_3_detail_place.odb flow/cts.tcl flow/clock_balance.tcl flow/shift_hold.tcl flow/timing_setup.tcl flow/libraries.tcl $(SDC_FILES),)
+	$(call signature,$(BUILD)/5_3_detail_place.odb flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/shift_hold.tcl flow/timing_setup.tcl flow/libraries.tcl $(SDC_FILES),)
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.sig
 	$(OPENROAD) -log $(BUILD)/6_1_cts.log flow/cts.tcl

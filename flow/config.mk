@@ -23,7 +23,10 @@ SLOW_FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 # SYNTHESIS
 # DFFHQx4 has no scan twin, so flops must map to the DFFHQN family that SDFH replaces.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# The xp5 and xp67 sizes are mapped, since several functions exist only in them and the x1
+# sizes are half as wide again; timing repair upsizes them where a path needs it. The xp33
+# sizes and the hold buffers stay out: with xp33 mapped, placement closed 29 ps worse.
+DONT_USE := *xp33*_ASAP7* HB* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 SYNTH_UNITS := leq_ctl leq_ring leq_fft leq_bfly leq_eng leq_dmp
 # ABC maps for logic delay alone, so its target leaves room for clock-to-output, setup and the
 # 27 ps uncertainty of the 909 ps period; at 909 every adder stage came out a full period long.

@@ -28,6 +28,9 @@ timing_setup propagated
 balance_clock clk slow BUFx6f_ASAP7_75t_R 10e-12 10e-12
 detailed_placement
 
+# SCAN ORDER ALONG THE TREE
+source flow/scan_order.tcl
+
 # TIMING REPAIR AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which exists only now: the
 # constraints are read again with the tree built, then setup and hold are repaired at both
