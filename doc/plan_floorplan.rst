@@ -160,9 +160,19 @@ chains:
   but the last still feeds only the next, and no chain ends on a first stage;
 * ``scan_in[i]`` feeds the first flop of chain i and the last flop drives ``scan_out[i]``.
 
-SDFH has only an inverted output, so the shifted data inverts at every stage. The chains are
-listed in ``build/flow/scan_chains.txt``. In run r13 they hold 8,722 flops, 567 or 568 a
-chain in the clk domain and 206 in chain 15.
+SDFH has only an inverted output, so the shifted data inverts at every stage. In run r13
+the chains hold 8,722 flops, 567 or 568 a chain in the clk domain and 206 in chain 15.
+
+Once the clock tree is built and balanced, ``flow/scan_order.tcl`` reorders the flops inside
+each chain along the tree, before any timing repair. Each chain keeps its members, its ports
+and its synchronizer stages in order. The tree is walked depth first from the clock port, and
+at every net the flops that it clocks directly and the subtrees below it are taken nearest
+first from the last flop placed. A hop between two flops on the same leaf buffer sees almost
+no skew and needs no hold buffer. On release 1.0.1's placement this cut the hops between
+different leaves from 5,480 to 842, and the hold buffers from 1,356 to 463 in func and from
+1,919 to 1,003 in shift. The chains in their final order are listed in
+``build/flow/scan_chains.txt``, and ``6_1_scan_order.rpt`` gives the hops per chain before and
+after.
 
 Clock tree
 ~~~~~~~~~~

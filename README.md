@@ -18,8 +18,13 @@ purple, ring brown), other cells and fill grey.
 330bd49 on a fresh clone with an empty build folder, in one go. It gave `SIGNOFF PASS` for
 `lichen_eq`, the project's own scripts and view checks passed on the same database, and
 `signoff run --release` on that build passed too. The figures below come from run r14
-unless a row names another source. Later commits record the run; besides documents they
-change only how the Liberty check prints its bound.
+unless a row names another source.
+
+Commits after release 1.0.1 work toward release 1.1 and change the netlist: synthesis maps
+the xp5 and xp67 cell sizes, which brings the starting utilization from 58.0% to 53.5%
+(run r15, *r15: area levers at synthesis, floorplan and placement*), names every cell after
+its unit, and the scan chains are reordered along the clock tree. No routed run of these
+commits is recorded yet, so the layout figures below are still release 1.0.1's.
 
 Releases are named by commit; the repository carries no tags. Release 1.0 is commit d523624
 (figures of run r13 at commit 8d36302). Release 1.0.1 changes no layout: its routed database
@@ -38,7 +43,7 @@ changing the netlist, and adds the bench case phasor_reset.
 | sample input delay | 410 ps | met; inputs registered at the west edge | sign-off |
 | LLR output delay | 500 ps | met | sign-off |
 | port registers' clock | near the mean arrival | met, port skew 42 ps | sign-off clocks check |
-| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um (30,542 um2); **56.8% at the floorplan, not met** (open, see below); 62.2% routed (own count) | floorplan report, own script |
+| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um (30,542 um2); **58.0% at the floorplan (57.2% of the whole core), not met** (open, see below) | floorplan report, own script |
 | keep-out | 20 x 20 um, centred, 40% up, no cells, no M1-M5 | placement and M1-M5 routing blockage; M6 and M7 gaps left to the chip | CI, sign-off |
 | signal layers | M1 to M7 | routed on M2 to M7, no router violation, no open or short | sign-off |
 | slew and load | Liberty limits | met; worst slew 0.298 ns against 0.32 ns at SS | sign-off |
@@ -78,7 +83,8 @@ Closed:
   fill, the threshold-swap ECO for setup and slew on the routed database, extraction and GDS.
 * Sign-off: `SIGNOFF PASS` in run r14, and `signoff run --release` passes on its build.
 * Own scripts on the routed netlist: scan shift through all 16 chains, four-state reset,
-  SLVT share, utilization (reported, not judged), clock skew and insertion delay.
+  SLVT share, clock skew and insertion delay; and the starting utilization on the floorplan,
+  judged against 54% since commit 1bc0f45.
 * Hand-off views by `make views`. Each corner and mode has a late timing model for setup and
   an early one for hold, both equal to the block's own port timing within 0.01 ps at its port
   loads. `make check-views` checks every view against its database, the models one-sided
@@ -87,10 +93,10 @@ Closed:
 
 Open and known weaknesses, none of them a sign-off miss:
 
-* Starting utilization is 56.8% at the floorplan (run r12; r14 gives the same), on the
-  outline fixed at RTL freeze, against 54% in the specification. The outline gave 54.6% at
-  the freeze, and the later RTL fixes grew the cells. Recovering it is left for the next
-  job.
+* Release 1.0.1 starts at 58.0% utilization (standard cells with taps and macros over the
+  core less the keep-out; 57.2% of the whole core), on the outline fixed at RTL freeze,
+  against 54% in the specification. The commits after it start at 53.5% (run r15), not yet
+  routed.
 * Three mutants survive in every draw. Two (a ring send while core-ready is low, a bin RAM
   read enable held high) are caught by RTL assertions, but sign-off's mutation check runs
   without assertions and the bench may not reach inside the design to check macro pins or
