@@ -12,9 +12,14 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) != 2:
-    fail("usage: python3 scripts/power_table.py SIGNOFF_LEVEL_DIR")
-level = Path(sys.argv[1])
+arguments = sys.argv[1:]
+map_path = None
+if len(arguments) == 3 and arguments[1] == "--units":
+    map_path = Path(arguments[2])
+    arguments = arguments[:1]
+if len(arguments) != 1:
+    fail("usage: python3 scripts/power_table.py SIGNOFF_LEVEL_DIR [--units MAP]")
+level = Path(arguments[0])
 root = Path(__file__).resolve().parent.parent
 tolerance_mw = 0.01
 
@@ -72,6 +77,25 @@ except (OSError, tomllib.TOMLDecodeError) as error:
     fail(f"cannot read the sign-off configuration {config} ({error})")
 macro_mw = settings.get("power", {}).get("macro_mw", {})
 
+# UNIT MAP
+# Release 1.0.1 and older netlists name synthesized cells without their unit (_123_). The map
+# gives the unit of each such cell, from scripts/unit_map.py.
+unit_map = {}
+if map_path:
+    try:
+        map_lines = map_path.read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {map_path} ({error})")
+    for number, line in enumerate(map_lines, 1):
+        fields = line.split()
+        if len(fields) != 2 or not re.fullmatch(r"u_[^.]+|top", fields[1]):
+            fail(f"{map_path}:{number} cannot be parsed: {line}")
+        if fields[0] in unit_map:
+            fail(f"{map_path}:{number} lists {fields[0]} a second time")
+        unit_map[fields[0]] = fields[1]
+    if not unit_map:
+        fail(f"{map_path} is empty")
+
 # INSTANCE POWER
 table = level / "power" / "instances.tsv"
 columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -104,6 +128,7 @@ components = defaultdict(float)
 seen = set()
 liberty_macro_mw = 0.0
 added_macro_mw = 0.0
+mapped = 0
 for number, line in enumerate(rows[1:], 2):
     fields = line.split("\t")
     if len(fields) != len(header):
@@ -146,6 +171,11 @@ for number, line in enumerate(rows[1:], 2):
         units.add(unit)
     else:
         unit = next(label for label, pattern in named.items() if re.fullmatch(pattern, instance))
+        # Cells that the flow added after synthesis keep their rows even if a name recurs.
+        if unit in ("synthesis", "other names") and unit_map.get(instance, "top") != "top":
+            unit = unit_map[instance]
+            units.add(unit)
+            mapped += 1
     power[unit, group] += milliwatts
     for name in columns[2:5]:
         components[name] += 1e3 * values[name]
@@ -176,6 +206,11 @@ print(f"{'sign-off':<18}" + "".join(f"{figures[figure_names[name]]:>15.3f}" for 
 print()
 print(f"macros hold {liberty_macro_mw:.3f} mW from Liberty and {added_macro_mw:.3f} mW from power.macro_mw in the sign-off configuration")
 print(f"internal {components['internal_w']:.3f}, switching {components['switching_w']:.3f}, leakage {components['leakage_w']:.3f} mW in instances.tsv")
+if unit_map:
+    # Placement's repair removes synthesized buffers (4,490 in release 1.0.1), so up to a tenth
+    # of the map may have no instance.
+    missing = sum(name not in seen for name in unit_map)
+    print(f"{map_path} puts {mapped} instances without a unit prefix under a unit, and {missing} of its {len(unit_map)} entries ({100 * missing / len(unit_map):.2f}%) are not in instances.tsv")
 
 # CHECK
 errors = [
@@ -185,4 +220,6 @@ errors = [
 ]
 if errors:
     fail("group sums differ from report.json by more than 0.01 mW: " + "; ".join(errors))
+if unit_map and missing > 0.1 * len(unit_map):
+    fail(f"{missing} of {len(unit_map)} entries of {map_path} are not in instances.tsv, more than 10%")
 print(f"POWER TABLE PASS: every group sum within {tolerance_mw} mW of report.json")
