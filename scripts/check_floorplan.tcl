@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  set free_area [expr {$free_area - [um [$box dx]] * [um [$box dy]]}]
+  set free_area [expr {$free_area - [um [$box getDX]] * [um [$box getDY]]}]
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / $free_area}]
 verdict outline [expr {abs($width / $height - 1.3) < 0.01}] [format "%.3f x %.3f um, aspect %.3f" $width $height [expr {$width / $height}]]
