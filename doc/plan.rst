@@ -424,18 +424,19 @@ The plan's 50,000 cells assumed a butterfly of 6,000 cells and an engine of 16,0
 first synthesis of the full RTL gave 70,274 cells with 16 register-file entries. Each entry
 costs about 350 cells, so we set NREG to 12, the size nearest the plan. The update then
 takes 1,027 cycles (*Matrix engine*), inside the 4,096-cycle budget of 12 to 15 entries.
-With the pilot-aided carrier measurement the block synthesizes to 75,909 cells (70,837
-logic cells, 8,722 flops; synthesis report of run r12), which is the corrected
-planned size:
+With the pilot-aided carrier measurement the block synthesized to 75,909 cells (70,837
+logic cells, 8,722 flops; synthesis report of run r12). Mapping the xp5 and xp67 sizes for
+area (run r15) gives 76,473 cells of less area (71,617 logic cells, the same 8,722 flops;
+synthesis report of run r16), which is the corrected planned size:
 
 =========================  =========  ===========
 unit                       planned    synthesized
 =========================  =========  ===========
-transform                  15,000     16,075
-butterfly                  12,000     17,919
-matrix engine              16,000     31,392
-phase and demap            6,000      8,241
-control and ring           7,000      2,266
+transform                  15,000     16,147
+butterfly                  12,000     18,103
+matrix engine              16,000     31,559
+phase and demap            6,000      8,465
+control and ring           7,000      2,183
 =========================  =========  ===========
 
 The engine is larger than planned because its multiplier sums three partial products per

@@ -168,6 +168,49 @@ foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
   }
 }
 
+# CELLS UNDER MARKERS
+# Standard cells are indexed by row and 2 um bin, so each marker's centre finds the cell under
+# it. Fillers and decaps count as no cell.
+set bin [expr {2 * $dbu}]
+set cell_classes {"xp sizes" "scan flops" "buffers" "other logic" "taps" "no cell"}
+foreach class $cell_classes {
+  set class_area($class) 0.0
+}
+proc cell_class {name} {
+  if {[regexp {^(FILLER|DECAP)} $name]} {return "no cell"}
+  if {[string match TAPCELL* $name]} {return taps}
+  if {[string match SDF* $name]} {return "scan flops"}
+  if {[regexp {^(BUF|INV|HB|CKINV)} $name]} {return buffers}
+  if {[string match *xp* $name]} {return "xp sizes"}
+  return "other logic"
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set class [cell_class [$master getName]]
+  lassign [box_of [$inst getBBox]] xmin ymin xmax ymax
+  set class_area($class) [expr {$class_area($class) + double($xmax - $xmin) * ($ymax - $ymin) / ($dbu * $dbu)}]
+  for {set x [expr {$xmin / $bin}]} {$x <= $xmax / $bin} {incr x} {
+    lappend cell_index($ymin,$x) [list $xmin $xmax $ymax $class]
+  }
+}
+set row_bottoms [lsort -integer -unique [lmap key [array names cell_index] {lindex [split $key ,] 0}]]
+
+proc class_at {x y} {
+  global cell_index row_bottoms bin
+  foreach bottom $row_bottoms {
+    if {$bottom > $y} break
+    if {![info exists cell_index($bottom,[expr {$x / $bin}])]} continue
+    foreach entry $cell_index($bottom,[expr {$x / $bin}]) {
+      lassign $entry xmin xmax top class
+      if {$x >= $xmin && $x < $xmax && $y < $top} {
+        return $class
+      }
+    }
+  }
+  return "no cell"
+}
+
 # MARKER REPORT
 # Each marker is a type line, a source line, an optional comment line and a box line.
 set number {(-?[0-9]+(?:\.[0-9]+)?)}
@@ -197,7 +240,8 @@ while {[gets $stream line] >= 0} {
       }
       if {[regexp $box_pattern $line -> xmin ymin xmax ymax layer]} {
         set box [lmap value [list $xmin $ymin $xmax $ymax] {expr {round($value * $dbu)}}]
-        lappend markers [list $type $layer [region_of $box]]
+        lassign $box x0 y0 x1 y1
+        lappend markers [list $type $layer [region_of $box] [class_at [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
         set expect type
         continue
       }
@@ -217,9 +261,13 @@ set layers {}
 foreach region $regions {
   set count($region) 0
 }
+foreach class $cell_classes {
+  set under($class) 0
+}
 foreach marker $markers {
-  lassign $marker type layer region
+  lassign $marker type layer region class
   incr count($region)
+  incr under($class)
   incr by_type($region,$type)
   incr by_layer($region,$layer)
   lappend types $type
@@ -283,3 +331,10 @@ foreach region $regions {
   puts [format "%-18s %10.1f %8d %12.4f" $region $area($region) $count($region) $density]
 }
 puts [format "%-18s %10.1f" die [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]]
+
+puts ""
+puts [format "%-18s %10s %8s %12s" "cell under centre" "area um2" markers "per um2"]
+foreach class $cell_classes {
+  set density [expr {$class_area($class) > 0 ? $under($class) / $class_area($class) : 0.0}]
+  puts [format "%-18s %10.1f %8d %12.4f" $class $class_area($class) $under($class) $density]
+}
