@@ -2,9 +2,10 @@ source flow/libraries.tcl
 read_db $::env(BUILD)/5_2_scan_stitch.odb
 
 # CELLS KEPT OUT OF REPAIR
-# The weak xp cells and the hold buffers are slow: a cloned HB4xp67 alone took 138 ps of a
-# placed path. Hold repair after the clock tree is the only place for the HB cells.
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* HB* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN*}]
+# The hold buffers are slow: a cloned HB4xp67 alone took 138 ps of a placed path. Hold repair
+# after the clock tree is the only place for them. The xp5 and xp67 sizes stay open, because
+# synthesis maps them and repair must be able to swap their threshold and size them up.
+set_dont_use [get_lib_cells {*xp33*_ASAP7* HB* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN*}]
 
 read_sdc constraints/lichen_eq_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

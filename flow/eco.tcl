@@ -4,7 +4,7 @@ read_db $::env(BUILD)/7_2_detail_route.odb
 # TIMING ON THE ROUTED DATABASE
 # Slack is read from the routed wires, extracted in a session before this one, with the
 # constraints on the built tree.
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* HB* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN*}]
+set_dont_use [get_lib_cells {*xp33*_ASAP7* HB* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN*}]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -6,7 +6,7 @@ read_db $::env(BUILD)/6_1_cts.odb
 # The functional constraints cut the scan inputs, so their paths into the first cell of each
 # chain get no hold repair there. This session reads the shift constraints alone and repairs
 # hold once more, with room for the routing still to come.
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN*}]
+set_dont_use [get_lib_cells {*xp33*_ASAP7* HB* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN*}]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -3,9 +3,10 @@
 # clock: ideal before the tree is built, propagated after it on placement parasitics, routed
 # on global-route parasitics.
 proc timing_setup {clock} {
-  # The weak xp cells and the hold buffers are slow; the stages that repair hold free the
-  # hold buffers themselves.
-  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* HB* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN*}]
+  # The hold buffers are slow, and the stages that repair hold free them themselves. Kept out
+  # of repair, the mapped xp5 and xp67 cells could be neither swapped nor sized up: at global
+  # route that left -65 ps where -3 ps was reachable.
+  set_dont_use [get_lib_cells {*xp33*_ASAP7* HB* DHL* DLL* DFFHQx4* DFFLQ* DFFASRHQN*}]
 
   # Clock wires are estimated on M5, where the tree runs, instead of the platform's average.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
