@@ -24,6 +24,9 @@ r11  fcae934   ECO and sign-off    +6.8      0.0       5.3    0        0     n/a
 r12  503e091   clean sign-off run  +5.1      0.0       4.8    0        0     11,701    87,457   `r12_clean_signoff.rst`
 r13  8d36302   ECO and sign-off    +5.1      0.0       4.8    0        0     11,701    87,457   `r13_release.rst`
 r14  330bd49   clean sign-off run  +5.1      0.0       4.8    0        0     11,701    87,457   `r14_release.rst`
+r15  072cfdc   detailed placement  -16.8     -0.3      n/a    n/a      n/a   9,517     79,692   `r15_area_levers.rst`
+r16  3a0aa18   clean sign-off run  +7.3      0.0       4.0    0        0     10,011    83,327   `r16_area_recovery.rst`
+r17  f99874c   global route        -4.4      -0.0      8.1    0        n/a   9,941     82,875   `r17_xp_repair.rst`
 ==== ========= =================== ========= ========= ====== ======== ===== ========= ======== =============================
 
 The area of r01 is the scan netlist's standard-cell area at the floorplan, before repair.
@@ -38,8 +41,15 @@ the main figures of runs r13 and r14, which are equal, written by ``signoff run 
 and sign-off's record check compares each later run with it. ``r12_detail_route.rst``
 studies the detailed routing of run r12, which r13 reused.
 
+Run r15 placed the xp variant of the lever study (RTL of 072cfdc, DONT_USE of r16, 5
+threads). Run r16 is the recovered netlist from an empty folder; it fails sign-off on clock
+slew at one flop and the own skew limit, so it is not a release. Its layout picture is
+``r16_layout.png``, made by ``scripts/placement_picture.py`` from its final DEF. The hold of
+r17 is the flow's own at global route, at FF.
+
 Releases are named by commit. Release 1.0 is commit d523624, which records run r13 of commit
-8d36302. Release 1.0.1 is commit 330bd49, run r14; the commits after it record the run.
+8d36302. Release 1.0.1 is commit 330bd49, run r14; the commits after it record the run or
+work toward release 1.1.
 
 RTL freeze
 ----------

@@ -34,5 +34,19 @@ standard-cell area             10,010.6 um2   9,985.1 um2
 Every repair stage (global and detailed placement, the clock tree, shift hold, global route
 and the ECO's list) now leaves the xp5 and xp67 sizes open and keeps xp33 and the hold
 buffers out. The hold buffers stay out of every stage that does not repair hold, as before.
-This record covers the global-route stage only; the whole flow with the change has not been
-run yet.
+The flow at commit f99874c was then run from synthesis to global route (4 threads):
+
+============================== ============== ==============
+slow corner                    r16            f99874c
+============================== ============== ==============
+detailed placement WNS / TNS   -18.5 / -627   -17.9 / -294
+clock tree WNS                 -10.5 ps       +0.1 ps
+global route WNS / TNS         -65.3 / -825   -4.4 / -6.1
+global route failing endpoints 61             6
+standard-cell area, routed     10,010.6 um2   9,941.4 um2
+============================== ============== ==============
+
+Note that r16 still closed after detailed routing: on its extracted wires the paths short of
+the ECO's 5 ps margin held only 60 cells to swap, and sign-off then read +7.3 ps. The
+global route's estimate was far more pessimistic than the extraction there. The change
+has not been routed yet.

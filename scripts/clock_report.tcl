@@ -97,6 +97,7 @@ foreach inst [$block getInsts] {
 # The constraints derate early and late delays around the nominal, so each sink is placed
 # midway between its early and late rising arrival.
 set arrivals [dict create clk {} ring_clk {}]
+set sink_names [dict create clk {} ring_clk {}]
 set missing {}
 foreach name $sinks {
   set pin [get_pins -quiet $name]
@@ -108,6 +109,7 @@ foreach name $sinks {
     continue
   }
   dict lappend arrivals [lindex $clocks 0] [expr {($late + $early) / 2}]
+  dict lappend sink_names [lindex $clocks 0] $name
 }
 
 set failed 0
@@ -134,6 +136,8 @@ foreach clock {clk ring_clk} {
     set failed 1
   }
   puts [format "%-9s %-5s %6d %9.1f %9.1f %9.1f %9.1f  %s" $clock $corner [llength $values] $low $mean $high $skew $verdict]
+  set names [dict get $sink_names $clock]
+  puts [format "  earliest %s, latest %s" [lindex $names [lsearch -exact -real $values $low]] [lindex $names [lsearch -exact -real $values $high]]]
 }
 if {[llength $missing]} {
   puts "[llength $missing] sinks without one propagated clock arrival: [lrange $missing 0 4]"

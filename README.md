@@ -20,11 +20,17 @@ purple, ring brown), other cells and fill grey.
 `signoff run --release` on that build passed too. The figures below come from run r14
 unless a row names another source.
 
-Commits after release 1.0.1 work toward release 1.1 and change the netlist: synthesis maps
-the xp5 and xp67 cell sizes, which brings the starting utilization from 58.0% to 53.5%
-(run r15, *r15: area levers at synthesis, floorplan and placement*), names every cell after
-its unit, and the scan chains are reordered along the clock tree. No routed run of these
-commits is recorded yet, so the layout figures below are still release 1.0.1's.
+**Release 1.1 is not out yet.** The commits after release 1.0.1 recover area: synthesis
+maps the xp5 and xp67 cell sizes (run r15), names every cell after its unit, and the scan
+chains are reordered along the clock tree. Run r16 is `make signoff` at commit 3a0aa18 from
+an empty build folder. It starts at 53.5% utilization (52.8% of the whole core) and meets
+the 54% target, with 1,626 hold buffers instead of 3,275 and 106.6 mW instead of
+110.6 mW. Sign-off fails on one item, clock slew at TT at one far flop (92.4 ps against
+60 ps), and the own clock report reads 66.4 ps of skew against 60 ps; everything else
+passes (run record *r16: the recovered netlist from an empty build folder*). Commit f99874c
+lets repair swap and upsize the mapped xp cells, which took global-route slack from
+-65.3 ps to -4.4 ps (run r17); it is not yet routed. The routed picture of r16 is
+`runs/r16_layout.png`.
 
 Releases are named by commit; the repository carries no tags. Release 1.0 is commit d523624
 (figures of run r13 at commit 8d36302). Release 1.0.1 changes no layout: its routed database
@@ -43,7 +49,7 @@ changing the netlist, and adds the bench case phasor_reset.
 | sample input delay | 410 ps | met; inputs registered at the west edge | sign-off |
 | LLR output delay | 500 ps | met | sign-off |
 | port registers' clock | near the mean arrival | met, port skew 42 ps | sign-off clocks check |
-| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um (30,542 um2); **58.0% at the floorplan (57.2% of the whole core), not met** (open, see below) | floorplan report, own script |
+| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um (30,542 um2); **58.0% at the floorplan (57.2% of the whole core), not met**; 53.5% (52.8%) in run r16, met | floorplan report, own script |
 | keep-out | 20 x 20 um, centred, 40% up, no cells, no M1-M5 | placement and M1-M5 routing blockage; M6 and M7 gaps left to the chip | CI, sign-off |
 | signal layers | M1 to M7 | routed on M2 to M7, no router violation, no open or short | sign-off |
 | slew and load | Liberty limits | met; worst slew 0.298 ns against 0.32 ns at SS | sign-off |
@@ -95,22 +101,26 @@ Open and known weaknesses, none of them a sign-off miss:
 
 * Release 1.0.1 starts at 58.0% utilization (standard cells with taps and macros over the
   core less the keep-out; 57.2% of the whole core), on the outline fixed at RTL freeze,
-  against 54% in the specification. The commits after it start at 53.5% (run r15), not yet
-  routed.
+  against 54% in the specification. Run r16 starts at 53.5% (52.8%), but is not a release.
+* Run r16 fails sign-off's clock slew at TT at `u_dmp.llr_valid` (92.4 ps against 60 ps),
+  a lone flop that the tree builder hung 80 um from its leaf buffer, and the own clock
+  report's skew at SS (66.4 ps against 60 ps). Both stand in `signoff/pending`.
+* The mapped xp cells draw a third more first-pass routing markers per um2 than other
+  logic (21,421 after the first pass in r16, 16,806 in release 1.0.1); the router clears
+  them in seven passes and 82 minutes at 8 threads.
 * Three mutants survive in every draw. Two (a ring send while core-ready is low, a bin RAM
   read enable held high) are caught by RTL assertions, but sign-off's mutation check runs
   without assertions and the bench may not reach inside the design to check macro pins or
   crossing signals. The third, the phasor's running flag left set at reset, changes no port:
   the case phasor_reset resets the core inside the phasor's run and passes with the flag's
   reset removed. The test plan gives the argument for each.
-* Detailed routing took 77 minutes in run r12, with 16,806 violations after the first pass,
-  71% of them on M2 and mostly end-of-line rules, at low global-route use. Where on the die
-  they lay is not settled (run record *r12: where the detailed router spent its time*).
 * 32APSK at -6 dB input has one or two symbol errors in 448 on one strongly mixed channel
   draw. The first bank after a core reset starts up to 19.7 degrees off at 22.4 kHz.
 * The reset sweep leaves out the 29 of 210 offsets that fall within 0.5 ns of a `ring_clk`
   edge.
-* 3,287 hold buffers, mostly for scan hops in shift.
+* Release 1.0.1 has 3,287 hold buffers, mostly for scan hops in shift; run r16 has 1,626.
+  On release 1.0.1's placement with the new order, every same-leaf scan hop that still
+  needed hold repair started at a flop that setup repair had moved to SLVT or LVT.
 * Sign-off's RTL comparison rests 590 of 27,953 compare points on random cycles rather than
   a proof.
 
