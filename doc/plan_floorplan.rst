@@ -226,8 +226,13 @@ Global routing keeps back 35% of M2, 30% of M3 and 25% of M4 to M7 for the detai
 In run r13, whose routing stages are those of run r12, global routing left no overflow and
 used 40.9% of M2, 34.4% of M3 and 17.5% of M4. The detailed router needed six passes and
 77 minutes, with 16,806 violations after the first, almost all on M2 and M3 (run record
-*r12: where the detailed router spent its time*). Setup and hold are repaired again on
-global-route parasitics. Filler and decoupling cells close the rows before detailed routing,
+*r12: where the detailed router spent its time*). The router writes the markers of every
+pass, the first in ``7_2_route_drc.rpt-0.rpt``, and ``make route-markers`` counts them by
+region of the floorplan (keep-out edges, macro pin edges, the channel between the
+coefficient banks, other macro edges, standard-cell rows) and by the cell under each one.
+In run r16, with the xp sizes mapped, the first pass left 21,421 markers, 89% of them in the
+rows and most densely in the bank channel, and the router needed seven passes and 82
+minutes. Setup and hold are repaired again on global-route parasitics. Filler and decoupling cells close the rows before detailed routing,
 so that the router sees them. The technology LEF states no antenna rules, so antenna repair
 finds nothing to do. The GDS merges the routed DEF with the kit's cell layouts. The register
 files and SRAMs have no layout in the kit and remain empty cells in it.
