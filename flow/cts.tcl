@@ -23,6 +23,37 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -macro_clustering_size 2 -macro_clustering_max_diameter 10 \
   -sink_clustering_size 16 -sink_clustering_max_diameter 25
 
+# FAR SINKS
+# The builder can join a lone register to a leaf far away: in run r16 the LLR valid flop hung
+# 80 um from its leaf buffer and saw 92 ps of clock slew at TT, against 60. A register more
+# than 40 um from its leaf buffer moves to a copy of that buffer, driven from the same net,
+# so that its arrival stays level with the leaf's (on r16's placement: 53 ps of slew at SS
+# on estimates instead of 81). A buffer beside the flop instead made it 69 ps late.
+set block [ord::get_db_block]
+set far_limit [expr {40 * [$block getDbUnitsPerMicron]}]
+set far_sinks 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_far_$far_sinks]
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_far_net_$far_sinks]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    incr far_sinks
+  }
+}
+puts "far clock sinks moved to a buffer of their own: $far_sinks"
+
 # BALANCE ACROSS GATES AND LEAVES
 timing_setup propagated
 balance_clock clk slow BUFx6f_ASAP7_75t_R 10e-12 10e-12
