@@ -129,7 +129,10 @@ What failed or went unchecked
 * ``clocks`` (slew at TT) and the own clock report (skew at SS) fail, as above, and both
   stand in ``signoff/pending``. A buffer beside the far flop, tried on r16's placement,
   brought its slew down but made it 69 ps late (skew 92.6 ps on placement estimates), so
-  it was not kept. The skew's cause is not yet found.
+  it was not kept. A copy of the leaf buffer, driven from the same parent net, brought it
+  from 81 to 53 ps at SS on estimates with the skew unchanged (48.4 ps), and the flow uses
+  that since commit ac0d487. The skew's cause is not yet found: after routing the
+  free-running leaves arrive first and the demap's gated branches last.
 * ``signoff run --release`` was not run, since the run did not pass.
 * ``make check-views-faults`` was not run on this build.
 * The markers of release 1.0.1's first pass were never written, so the comparison by region
