@@ -26,9 +26,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
 # FAR SINKS
 # The builder can join a lone register to a leaf far away: in run r16 the LLR valid flop hung
 # 80 um from its leaf buffer and saw 92 ps of clock slew at TT, against 60. A register more
-# than 40 um from its leaf buffer moves to a copy of that buffer, driven from the same net,
-# so that its arrival stays level with the leaf's (on r16's placement: 53 ps of slew at SS
-# on estimates instead of 81). A buffer beside the flop instead made it 69 ps late.
+# than 40 um from its leaf buffer moves to a copy of that buffer, driven from the same net
+# and placed halfway, so that its arrival stays level with the leaf's (on r16's placement:
+# 22 ps of slew at SS on estimates instead of 81, 53 with the copy beside the leaf buffer).
+# A buffer beside the flop instead made it 69 ps late.
 set block [ord::get_db_block]
 set far_limit [expr {40 * [$block getDbUnitsPerMicron]}]
 set far_sinks 0
@@ -41,7 +42,7 @@ foreach net [$block getNets] {
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
     set buffer [odb::dbInst_create $block [$driver getMaster] clock_far_$far_sinks]
-    $buffer setLocation $driver_x $driver_y
+    $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block clock_far_net_$far_sinks]
     $output setSigType CLOCK
