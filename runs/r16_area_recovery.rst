@@ -132,7 +132,7 @@ What failed or went unchecked
   it was not kept. A copy of the leaf buffer, driven from the same parent net, brought it
   from 81 to 53 ps at SS on estimates beside the leaf buffer and to 22 ps placed halfway,
   with the skew unchanged (48.4 ps) and the worst clock pin then at 48.1 ps. The flow uses
-  the halfway copy since commit ac0d487. The skew's cause is not yet found: after routing the
+  the halfway copy since commit b739181. The skew's cause is not yet found: after routing the
   free-running leaves arrive first and the demap's gated branches last.
 * ``signoff run --release`` was not run, since the run did not pass.
 * ``make check-views-faults`` was not run on this build.

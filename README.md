@@ -29,7 +29,7 @@ the 54% target, with 1,626 hold buffers instead of 3,275 and 106.6 mW instead of
 60 ps), and the own clock report reads 66.4 ps of skew against 60 ps; everything else
 passes (run record *r16: the recovered netlist from an empty build folder*). Commit f99874c
 lets repair swap and upsize the mapped xp cells, which took global-route slack from
--65.3 ps to -4.4 ps (run r17), and commit ac0d487 moves a register far from its leaf
+-65.3 ps to -4.4 ps (run r17), and commit b739181 moves a register far from its leaf
 buffer to a copy of that buffer placed halfway (81 ps of clock slew at SS on estimates
 down to 22 ps, on r16's placement). Neither is routed yet. The routed picture of r16 is
 `runs/r16_layout.png`.
