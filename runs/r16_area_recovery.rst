@@ -126,8 +126,9 @@ by 28 to 30% and the hold buffers from 0.285 to 0.104 mW. Leakage rose from 1.31
 What failed or went unchecked
 -----------------------------
 
-* ``clocks`` (slew at TT) and the own clock report (skew at SS) fail, as above, and both
-  stand in ``signoff/pending``. A buffer beside the far flop, tried on r16's placement,
+* ``clocks`` (slew at TT) and the own clock report (skew at SS) fail, as above. The first
+  stands in ``signoff/pending``; the second is listed in the README, because the locked
+  pending list takes only sign-off's items. A buffer beside the far flop, tried on r16's placement,
   brought its slew down but made it 69 ps late (skew 92.6 ps on placement estimates), so
   it was not kept. A copy of the leaf buffer, driven from the same parent net, brought it
   from 81 to 53 ps at SS on estimates beside the leaf buffer and to 22 ps placed halfway,

@@ -106,7 +106,10 @@ Open and known weaknesses, none of them a sign-off miss:
   against 54% in the specification. Run r16 starts at 53.5% (52.8%), but is not a release.
 * Run r16 fails sign-off's clock slew at TT at `u_dmp.llr_valid` (92.4 ps against 60 ps),
   a lone flop that the tree builder hung 80 um from its leaf buffer, and the own clock
-  report's skew at SS (66.4 ps against 60 ps). Both stand in `signoff/pending`.
+  report's skew at SS (66.4 ps against 60 ps; 48.5 ps on placement estimates after the
+  tree). After routing the free-running leaves arrive first and the demap's gated branches
+  last. The first stands in `signoff/pending`, whose locked list takes only sign-off's
+  items; the second is listed here.
 * The mapped xp cells draw a third more first-pass routing markers per um2 than other
   logic (21,421 after the first pass in r16, 16,806 in release 1.0.1); the router clears
   them in seven passes and 82 minutes at 8 threads.
