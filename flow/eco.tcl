@@ -15,6 +15,22 @@ set ::clock_tree_built 1
 read_sdc constraints/lichen_eq_func.sdc
 set_propagated_clock [all_clocks]
 
+# CLOCK NETWORK STAYS AS BUILT
+# A path's pins include its clock path, and the delay buffers that balance the tree
+# (clock_delay_*, clock_far_*) carry no clock name. In run r16 this stage moved five of the
+# free-running tree's delay buffers to SLVT, which made its registers about 35 ps early after
+# routing and left the routed clk skew at 66 ps. A cell that drives
+# a clock net is never swapped here.
+proc drives_clock {sta_inst} {
+  set inst [sta::sta_to_db_inst $sta_inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SETUP ECO BY THRESHOLD SWAPS
 # Every cell on a path short of the margin moves to SLVT. The three flavours share every
 # footprint and pin, so the routing stands as it is. repair_timing was not used: with resizing
@@ -31,7 +47,7 @@ for {set round 0} {$round < 4} {incr round} {
       if {$inst eq ""} continue
       set cell [get_property $inst ref_name]
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> stem flavour]} continue
-      if {[string match SDF* $cell] || [string match ICG* $cell] || [string match *clk* [get_full_name $inst]]} continue
+      if {[string match SDF* $cell] || [string match ICG* $cell] || [drives_clock $inst]} continue
       dict set original [get_full_name $inst] $cell
       replace_cell [get_full_name $inst] ${stem}SL
       incr changed
@@ -70,7 +86,7 @@ if {$over == 0 && [string match *VIOLATED* $slew_report]} {
 set slew_swaps 0
 foreach name [dict keys $slew_drivers] {
   set cell [get_property [get_cells $name] ref_name]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> stem flavour]} continue
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> stem flavour] || [drives_clock [get_cells $name]]} continue
   dict unset original $name
   replace_cell $name ${stem}SL
   incr slew_swaps
