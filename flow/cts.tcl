@@ -23,15 +23,35 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -macro_clustering_size 2 -macro_clustering_max_diameter 10 \
   -sink_clustering_size 16 -sink_clustering_max_diameter 25
 
-# FAR SINKS
+# FAR SINKS AND LARGE REGISTER LEAVES
 # The builder can join a lone register to a leaf far away: in run r16 the LLR valid flop hung
 # 80 um from its leaf buffer and saw 92 ps of clock slew at TT, against 60. A register more
 # than 40 um from its leaf buffer moves to a copy of that buffer, driven from the same net
 # and placed halfway, so that its arrival stays level with the leaf's (on r16's placement:
 # 22 ps of slew at SS on estimates instead of 81, 53 with the copy beside the leaf buffer).
 # A buffer beside the flop instead made it 69 ps late.
+# The free-running registers' leaves are not held to the 16 sinks of the gated ones. One leaf
+# of run r16 drove 21 crossing registers over 28 um besides that flop: routed, they saw up
+# to 79 ps of slew at TT where placement estimates gave 67 at SS, a ratio that the other
+# leaves do not show (41 estimated, 29 routed). A register leaf with more than 16 registers
+# is cut, along the longer side of its registers' box, into groups of at most 16; each group
+# after the first gets a copy of the leaf buffer at its centre, on the same net. The balance
+# below evens out the copies' arrival with the other leaves.
 set block [ord::get_db_block]
 set far_limit [expr {40 * [$block getDbUnitsPerMicron]}]
+
+proc clock_buffer_copy {driver name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
 set far_sinks 0
 foreach net [$block getNets] {
   set driver [net_driver $net]
@@ -41,19 +61,52 @@ foreach net [$block getNets] {
     if {![$iterm isInputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
-    set buffer [odb::dbInst_create $block [$driver getMaster] clock_far_$far_sinks]
-    $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clock_far_net_$far_sinks]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $output
+    set output [clock_buffer_copy $driver clock_far_$far_sinks [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
     $iterm disconnect
     $iterm connect $output
     incr far_sinks
   }
 }
 puts "far clock sinks moved to a buffer of their own: $far_sinks"
+
+set split_leaves 0
+set split_copies 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+  set sinks {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $x $y $iterm]
+  }
+  if {!$registers_only || [llength $sinks] <= 16} continue
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set groups [expr {([llength $sinks] + 15) / 16}]
+  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members]}]
+    set output [clock_buffer_copy $driver clock_split_$split_copies $x $y]
+    foreach sink $members {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr split_copies
+  }
+  incr split_leaves
+}
+puts "register leaves over 16 sinks split: $split_leaves, buffer copies $split_copies"
 
 # BALANCE ACROSS GATES AND LEAVES
 timing_setup propagated
