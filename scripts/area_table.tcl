@@ -32,7 +32,7 @@ set flow_rows {
   placement {^place[0-9]+$}
   repair {^(rebuffer|split|wire|load_slew|clone)[0-9]+$}
   ports {^(input|output)[0-9]+$}
-  "clock tree" {^(clkbuf|clkload|clock_delay|delaybuf)}
+  "clock tree" {^(clkbuf|clkload|clock_delay|clock_far|clock_split|delaybuf)}
   hold {^hold[0-9]+$}
 }
 

@@ -117,7 +117,7 @@ named = {
     "placement": r"place\d+",
     "repair": r"(rebuffer|split|wire|load_slew|clone)\d+",
     "ports": r"(input|output)\d+",
-    "clock tree": r"(clkbuf|clkload|clock_delay|delaybuf).*",
+    "clock tree": r"(clkbuf|clkload|clock_delay|clock_far|clock_split|delaybuf).*",
     "hold": r"hold\d+",
     "taps": r"(TAP_|PHY_EDGE_ROW_).*",
     "fillers, decaps": r"FILLER_.*",
