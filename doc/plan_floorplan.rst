@@ -202,6 +202,19 @@ a trunk buffer one level above the leaves. Macros are aimed 10 ps ahead of the t
 because their clock-to-output is long, while the skew limit of 60 ps counts them as sinks.
 The own clock report of run r13 gives 44.1 ps of routed skew on clk at SS and 39.1 ps at FF.
 
+Before the balance, two kinds of leaf are mended. A register more than 40 um from its leaf
+buffer moves to a copy of that buffer, driven from the same net and placed halfway: in run
+r16 the builder hung the lone LLR valid flop 80 um from its leaf, and it saw 92 ps of clock
+slew at TT against 60 ps. The free-running registers' leaves are not held to 16 sinks like
+the gated ones, and one leaf of run r16 drove 21 crossing registers over 28 um, which read
+up to 79 ps of slew at TT after routing where placement estimates gave 67 ps at SS. A
+register leaf with more than 16 registers is therefore cut along the longer side of its
+registers' box into groups of at most 16, and each group after the first gets a copy of
+the leaf buffer at its centre, on the same net. On r16's placement this split four leaves,
+and the worst register clock pin then read 40.6 ps at SS on estimates, on a gated leaf that
+read 29 ps routed; the crossing registers fell below it. The balance evens out the copies'
+arrival with the other leaves.
+
 The register files and SRAMs stay on the tree that the builder gives them. Taking their
 clock pins off before the build and joining them to the register tree afterwards failed
 here: the free-running registers alone form that tree, its leaves lie far from most macros,
@@ -245,7 +258,13 @@ alone. Every cell on a path within 5 ps of failing moves to SLVT, and a swapped 
 path within 3 ps of a hold miss goes back to its own flavour. The driver of every net with
 a pin over 300 ps of extracted slew at SS moves to SLVT as well. In run r13 this moved 128
 cells and two slew drivers to SLVT and restored 11 cells for hold. The flavours share every
-footprint and pin, so the routing stands and only the GDS is written again. Extraction for
+footprint and pin, so the routing stands and only the GDS is written again. No cell that
+drives a clock net is swapped: a path's pins include its clock path, and in run r16 this
+stage moved five of the free-running tree's delay buffers to SLVT, which made those
+registers about 35 ps early and left the routed clk skew at 66.4 ps at SS. The same ECO
+without clock cells, run on r16's routed database and its extraction, gives 49.2 ps at SS
+and 39.6 ps at FF (own clock report), and the stage's own worst setup (+7.3 ps) and hold
+(4.0 ps) stay as they were. Extraction for
 the ECO runs in a session of its own, because extraction drops the router's patches from
 the database that it runs on.
 
