@@ -254,7 +254,7 @@ a row reads "partly", this is what is still missing:
   edge while core-ready is low changes no port, so that mutant remains a listed survivor.
 * R7: the routed design is timed in mode shift, where every gated flop is timed, and the scan
   shift simulation passes through all 16 chains. In run r13 hold in shift is met at every
-  corner (15.1 ps at SS).
+  corner (15.1 ps at SS), and in run r18, release 1.1, too (15.0 ps at SS).
 
 R4 and R6 are covered by sign-off's gate-level runs of the bench on the final netlist of run
 r08, from three random starts and from all ones. R11 is covered by the same run, whose global

@@ -7,7 +7,8 @@ chip needs to place, connect, time and power the block. Ports and registers are 
 *Lichen-EQ interface*, and the floorplan is derived in *Lichen-EQ specification*, section
 Floorplan and physical design.
 
-Every figure below comes from the database of run r14 (commit 330bd49, release 1.0.1, signed off; its layout equals that of run r13) and from the views that ``make views`` wrote from it, unless a row
+Every figure below comes from the database of run r18 (commit 16a8d84, release 1.1, signed
+off) and from the views that ``make views`` wrote from it, unless a row
 names another source. Figures that rest on the register files' and SRAMs' typical-only
 timing views or on their stated power are estimates, and are marked so.
 
@@ -50,9 +51,9 @@ arcs are the block's own margins at each input. OpenROAD's model writer gives ea
 clock-to-output arc the latest arrival at the port, which would be optimistic for hold, so
 the generator moves each output's rise and fall tables until, at the port's own load (the
 budget table's load plus the pin's net inside the block), they give the block's latest
-arrival in the late model and its earliest arrival in the early one. On the r14 database the
-early arcs lie 15.4 to 38.7 ps before the writer's at SS and 6.7 to 17.4 ps before them at
-FF, and the late arcs 0.4 to 2.9 ps after them. At a load other than the budget table's, an
+arrival in the late model and its earliest arrival in the early one. On the r18 database the
+early arcs lie 10.3 to 40.1 ps before the writer's at SS and 4.9 to 19.7 ps before them at
+FF, and the late arcs 0.4 to 2.4 ps after them. At a load other than the budget table's, an
 arc follows the slope of the writer's table.
 
 The models need care in three further respects:
@@ -60,14 +61,15 @@ The models need care in three further respects:
 * They carry the nominal delays of their corner. The block's own timing derates cells and
   wires by 5% (10% on the macros), and the models are written without those derates, so the
   chip applies its own derate to their arcs.
-* ``rst_n`` and ``ring_rst_n`` are asynchronous at their pins. Inside the block each reaches
-  the first stage of its synchronizer in 15.3 ps at SS (9.0 ps at FF), against the block's
-  bound of 1.8 ns from the pin that ignores clock latency, so 1,756 ps of the bound are left
-  at SS. A model cannot carry such a bound, and the setup arc that the writer derives for
-  each reset pin against its clock does not stand for it. The chip sets a false path to the
-  models' reset pins and bounds its own path from the reset source to each pin with
-  ``set_max_delay 1750 -ignore_clock_latency``, with no hold check. The low time is given in
-  section Resets.
+* ``rst_n`` and ``ring_rst_n`` are asynchronous at their pins. Inside the block ``rst_n``
+  reaches the first stage of its synchronizer in 16.7 ps at SS (9.6 ps at FF), against the
+  block's bound of 1.8 ns from the pin that ignores clock latency, so 1,747 ps of the bound
+  are left at SS once the flop's setup is counted (1,751 ps for ``ring_rst_n``). A model
+  cannot carry such a bound, and the setup arc that the writer derives for each reset pin
+  against its clock does not stand for it. The chip sets a false path to the models' reset
+  pins and bounds its own path from the reset source to each pin with
+  ``set_max_delay 1740 -ignore_clock_latency``, with no hold check; release 1.0.1 left
+  1,756 ps and named 1750. The low time is given in section Resets.
 * Flat timing with the netlist and the SPEF remains the reference wherever the chip's loads
   differ much from the budget table's.
 
@@ -83,7 +85,8 @@ left corner in block coordinates. The core lies 2.16 um inside every edge.
 
 Every signal pin is a 0.024 x 0.084 um shape at the die edge, on M4 on the west and east
 edges and on M5 on the south edge. The table gives each port's centres along its edge, from
-the lower (west) end. It is generated from the r13 database, whose layout run r14 repeats, by ``scripts/views/pin_table.tcl``.
+the lower (west) end. It is generated from the r18 database by
+``scripts/views/pin_table.tcl``; the pins stand where they stood in release 1.0.1.
 
 ============== ====== ===== ===== ===== ======================
 port           dir    bits  edge  layer centre along edge (um)
@@ -131,10 +134,10 @@ from the landing points down to the cell pins. The drop in the chip grid above t
 points is not included and must be budgeted at the chip.
 
 =====  ========================  ==============================================================
-rail   static drop (r14)         worst point
+rail   static drop (r18)         worst point
 =====  ========================  ==============================================================
-VDD    2.35% (16.5 mV)           output RAM, ``u_fft.u_output_ram``, at (192.5, 76.6) um
-VSS    2.38% (16.6 mV)           first-stage delay RAM, ``u_fft.u_delay1.u_delay_ram``, at
+VDD    2.36% (16.5 mV)           output RAM, ``u_fft.u_output_ram``, at (192.5, 76.6) um
+VSS    2.40% (16.8 mV)           first-stage delay RAM, ``u_fft.u_delay1.u_delay_ram``, at
                                  (49.7, 20.7) um
 =====  ========================  ==============================================================
 
@@ -169,15 +172,15 @@ Clocks
 to 1.8 ns, and the chip needs no constraint between the two clocks. The insertion delay is the
 mean clock arrival at the registers, and the skew is the spread of the arrivals, from the clk
 pin (or the ring_clk pin) to each register's clock pin. The figures come from
-``scripts/clock_report.tcl`` on the r14 database with its SPEF.
+``scripts/clock_report.tcl`` on the r18 database with its SPEF.
 
 =========  ======  ========  ==========  ==============  ==============  =========
 clock      corner  sinks     period      insertion (ps)  range (ps)      skew (ps)
 =========  ======  ========  ==========  ==============  ==============  =========
-clk        SS      8,531     909 ps      469.5           448.7 to 492.9  44.1
-clk        FF      8,531     909 ps      263.2           245.3 to 284.4  39.1
-ring_clk   SS      206       10 ns       117.7           75.6 to 123.9   48.3
-ring_clk   FF      206       10 ns       64.3            41.3 to 68.6    27.3
+clk        SS      8,531     909 ps      522.5           490.3 to 546.1  55.8
+clk        FF      8,531     909 ps      293.4           271.3 to 307.6  36.3
+ring_clk   SS      206       10 ns       114.9           111.9 to 117.7  5.8
+ring_clk   FF      206       10 ns       62.9            60.1 to 64.8    4.7
 =========  ======  ========  ==========  ==============  ==============  =========
 
 The skew of ``clk`` is within the project's 60 ps aim. The chip should balance its own tree
@@ -210,8 +213,8 @@ with BUFx2_ASAP7_75t_R and every other input with BUFx4_ASAP7_75t_R. The timing 
 the drivers out, and the chip times its own. The clock uncertainty is 27 ps for setup on
 ``clk`` in func, 300 ps on both clocks at 100 MHz, and 8 ps for hold everywhere.
 
-In the r14 sign-off run setup is met at SS with 5.1 ps to spare, and hold is met in both
-modes at every corner (4.8 ps at FF, 15.1 ps in shift at SS).
+In the r18 sign-off run setup is met at SS with 8.6 ps to spare, and hold is met in both
+modes at every corner (6.7 ps at FF, 15.0 ps in shift at SS).
 
 Resets
 ------
@@ -300,5 +303,5 @@ The Liberty check's lower bound follows from how the models are made. Their inpu
 the block's margins and their output arcs are fitted to the block's arrivals at the budget
 table's loads, so only the printed precision, well under 0.01 ps, separates them. Among the damaged
 copies are a late model 3 ps optimistic at one input's setup, an early model 3 ps optimistic
-at one output's hold, and the writer's unfitted model, whose outputs show 15.4 to 38.7 ps too
+at one output's hold, and the writer's unfitted model, whose outputs show 10.3 to 40.1 ps too
 much hold slack at SS.

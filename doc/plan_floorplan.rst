@@ -245,7 +245,7 @@ region of the floorplan (keep-out edges, macro pin edges, the channel between th
 coefficient banks, other macro edges, standard-cell rows) and by the cell under each one.
 In run r16, with the xp sizes mapped, the first pass left 21,421 markers, 89% of them in the
 rows and most densely in the bank channel, and the router needed seven passes and 82
-minutes. Setup and hold are repaired again on global-route parasitics. Filler and decoupling cells close the rows before detailed routing,
+minutes; in run r18 (release 1.1) 21,603, seven passes and 76 minutes. Setup and hold are repaired again on global-route parasitics. Filler and decoupling cells close the rows before detailed routing,
 so that the router sees them. The technology LEF states no antenna rules, so antenna repair
 finds nothing to do. The GDS merges the routed DEF with the kit's cell layouts. The register
 files and SRAMs have no layout in the kit and remain empty cells in it.

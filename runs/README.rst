@@ -27,6 +27,7 @@ r14  330bd49   clean sign-off run  +5.1      0.0       4.8    0        0     11,
 r15  072cfdc   detailed placement  -16.8     -0.3      n/a    n/a      n/a   9,517     79,692   `r15_area_levers.rst`
 r16  3a0aa18   clean sign-off run  +7.3      0.0       4.0    0        0     10,011    83,327   `r16_area_recovery.rst`
 r17  f99874c   global route        -4.4      -0.0      8.1    0        n/a   9,941     82,875   `r17_xp_repair.rst`
+r18  16a8d84   clean sign-off run  +8.6      0.0       6.7    0        0     9,943     82,887   `r18_release.rst`
 ==== ========= =================== ========= ========= ====== ======== ===== ========= ======== =============================
 
 The area of r01 is the scan netlist's standard-cell area at the floorplan, before repair.
@@ -34,11 +35,10 @@ The TNS of r07, r08 and r09 is -13.3 ps, -32.4 ps and -18.4 ps. Run r11 put the 
 commit b24cf89 through the flow of commit fcae934; its database was lost with the machine
 before its cell area was read. Run r13 reused the stages of r12 up to detailed routing,
 whose inputs it shares byte for byte, and ran the ECO and everything after it anew. Run r14
-is release 1.0.1, built from an empty folder in one go, and its layout equals r13's. The
-layout picture ``layout.png`` and the drop map ``ir_drop.png`` are from run r14 (the same
-bytes as from r13), made by ``make picture`` and ``scripts/ir_map.py``. ``signoff.csv`` holds
-the main figures of runs r13 and r14, which are equal, written by ``signoff run --record``,
-and sign-off's record check compares each later run with it. ``r12_detail_route.rst``
+is release 1.0.1, built from an empty folder in one go, and its layout equals r13's.
+``signoff.csv`` holds the main figures of run r18, written by ``signoff run --record`` in
+that run, and sign-off's record check compares each later run with it; until run r18 it
+held those of runs r13 and r14, which are equal. ``r12_detail_route.rst``
 studies the detailed routing of run r12, which r13 reused.
 
 Run r15 placed the xp variant of the lever study (RTL of 072cfdc, DONT_USE of r16, 5
@@ -47,9 +47,14 @@ slew at one flop and the own skew limit, so it is not a release. Its layout pict
 ``r16_layout.png``, made by ``scripts/placement_picture.py`` from its final DEF. The hold of
 r17 is the flow's own at global route, at FF.
 
+Run r18 is release 1.1, built from an empty folder in one go at commit 16a8d84. The layout
+picture ``layout.png`` and the drop map ``ir_drop.png`` are from run r18, made by
+``scripts/placement_picture.py`` from its final DEF and by ``scripts/ir_map.py`` from
+sign-off's voltage files.
+
 Releases are named by commit. Release 1.0 is commit d523624, which records run r13 of commit
-8d36302. Release 1.0.1 is commit 330bd49, run r14; the commits after it record the run or
-work toward release 1.1.
+8d36302. Release 1.0.1 is commit 330bd49, run r14. Release 1.1 is the commit that records run r18
+of commit 16a8d84.
 
 RTL freeze
 ----------

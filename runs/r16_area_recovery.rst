@@ -133,8 +133,10 @@ What failed or went unchecked
   it was not kept. A copy of the leaf buffer, driven from the same parent net, brought it
   from 81 to 53 ps at SS on estimates beside the leaf buffer and to 22 ps placed halfway,
   with the skew unchanged (48.4 ps) and the worst clock pin then at 48.1 ps. The flow uses
-  the halfway copy since commit b739181. The skew's cause is not yet found: after routing the
-  free-running leaves arrive first and the demap's gated branches last.
+  the halfway copy since commit b739181. The skew's cause was not found in this run: after
+  routing the free-running leaves arrive first and the demap's gated branches last. It was
+  found later (run record *r18: release 1.1 from an empty build folder*): the ECO stage had
+  moved five of the free-running tree's delay buffers to SLVT.
 * ``signoff run --release`` was not run, since the run did not pass.
 * ``make check-views-faults`` was not run on this build.
 * The markers of release 1.0.1's first pass were never written, so the comparison by region

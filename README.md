@@ -10,56 +10,53 @@ phase of each polarization from a pilot-aided reference and sends 5-bit max-log 
 
 ![Routed block](runs/layout.png)
 
-Routed block of run r14: macros dark, the process-monitor keep-out pink, registers coloured
+Routed block of run r18: macros dark, the process-monitor keep-out pink, registers coloured
 by unit (transform blue, butterfly orange, engine green, phase and demap red, control
 purple, ring brown), other cells and fill grey.
 
-**Status: signed off, release 1.0.1 (commit 330bd49).** Run r14 is `make signoff` at commit
-330bd49 on a fresh clone with an empty build folder, in one go. It gave `SIGNOFF PASS` for
-`lichen_eq`, the project's own scripts and view checks passed on the same database, and
-`signoff run --release` on that build passed too. The figures below come from run r14
-unless a row names another source.
+**Status: signed off, release 1.1.** Run r18 is `make signoff` at commit 16a8d84 on a fresh
+clone with an empty build folder, in one go (3 h 23 min at 8 threads). It gave
+`SIGNOFF PASS` for `lichen_eq`, the project's own scripts (5 of 5) and view checks (13 of
+13) passed on the same database, `signoff run --release` on that build passed, and
+`make check-views-faults` caught every damaged view. Release 1.1 is the commit that records
+run r18; it differs from commit 16a8d84 only in documents and in the power and area table
+scripts, which `make signoff` does not run. The figures below come from run r18 unless a row
+names another source (run record *r18: release 1.1 from an empty build folder*).
 
-**Release 1.1 is not out yet.** The commits after release 1.0.1 recover area: synthesis
-maps the xp5 and xp67 cell sizes (run r15), names every cell after its unit, and the scan
-chains are reordered along the clock tree. Run r16 is `make signoff` at commit 3a0aa18 from
-an empty build folder. It starts at 53.5% utilization (52.8% of the whole core) and meets
-the 54% target, with 1,626 hold buffers instead of 3,275 and 106.6 mW instead of
-110.6 mW. Sign-off fails on one item, clock slew at TT at one far flop (92.4 ps against
-60 ps), and the own clock report reads 66.4 ps of skew against 60 ps; everything else
-passes (run record *r16: the recovered netlist from an empty build folder*). Commit f99874c
-lets repair swap and upsize the mapped xp cells, which took global-route slack from
--65.3 ps to -4.4 ps (run r17), and commit b739181 moves a register far from its leaf
-buffer to a copy of that buffer placed halfway (81 ps of clock slew at SS on estimates
-down to 22 ps, on r16's placement). Neither is routed yet. The routed picture of r16 is
-`runs/r16_layout.png`.
+Release 1.1 recovers standard-cell area on the outline of release 1.0.1, without changing
+what the block does: synthesis maps the xp5 and xp67 cell sizes (run r15), repair may swap
+and size them (run r17), and the scan chains are reordered along the clock tree. It starts
+at 53.5% utilization against release 1.0.1's 58.0%, inserts 1,417 hold buffers instead of
+3,291, and draws 106.4 mW instead of 110.6 mW. The clock-tree stage mends far and oversized
+register leaves, and the routed ECO no longer swaps clock cells (run record r18).
 
 Releases are named by commit; the repository carries no tags. Release 1.0 is commit d523624
-(figures of run r13 at commit 8d36302). Release 1.0.1 changes no layout: its routed database
-is the same as release 1.0's. It corrects the hand-off views (a late model for setup and an
-early model for hold, checked one-sided), gates the RTL assertions on their reset without
-changing the netlist, and adds the bench case phasor_reset.
+(figures of run r13 at commit 8d36302). Release 1.0.1 is commit 330bd49 (run r14); it changes
+no layout against release 1.0, corrects the hand-off views, gates the RTL assertions on
+their reset and adds the bench case phasor_reset. Each release stays buildable from its
+commit.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.1 GHz (0.909 ns) at SS | met, setup +5.1 ps at SS in func, extracted | sign-off |
-| hold | every corner, both modes | met, worst 4.8 ps at FF; 15.1 ps in shift at SS | sign-off |
+| core clock | 1.1 GHz (0.909 ns) at SS | met, setup +8.6 ps at SS in func, extracted (release 1.0.1: +5.1 ps) | sign-off |
+| hold | every corner, both modes | met, worst 6.7 ps at FF (release 1.0.1: 4.8 ps); 15.0 ps in shift at SS | sign-off |
 | register ring clock | 100 MHz, asynchronous | met in func and shift; crossings bounded to 1.8 ns | sign-off |
 | scan shift | 100 MHz, 16 chains | timed in shift; all 16 chains shift a pattern end to end in gate simulation | sign-off, own script |
 | sample input delay | 410 ps | met; inputs registered at the west edge | sign-off |
 | LLR output delay | 500 ps | met | sign-off |
-| port registers' clock | near the mean arrival | met, port skew 42 ps | sign-off clocks check |
-| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um (30,542 um2); **58.0% at the floorplan (57.2% of the whole core), not met**; 53.5% (52.8%) in run r16, met | floorplan report, own script |
+| port registers' clock | near the mean arrival | met, port skew 13.0 ps at SS | sign-off clocks check |
+| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um (30,542 um2); met, 53.5% at the floorplan on the specification's definition (standard cells with taps and macros over the core less the keep-out), 52.8% of the whole core; release 1.0.1: 58.0% (57.2%) | floorplan report, own script |
 | keep-out | 20 x 20 um, centred, 40% up, no cells, no M1-M5 | placement and M1-M5 routing blockage; M6 and M7 gaps left to the chip | CI, sign-off |
 | signal layers | M1 to M7 | routed on M2 to M7, no router violation, no open or short | sign-off |
-| slew and load | Liberty limits | met; worst slew 0.298 ns against 0.32 ns at SS | sign-off |
-| static IR drop | 3% per rail | 2.35% VDD, 2.38% VSS, map in `runs/ir_drop.png` | sign-off |
-| SLVT share | at most 32% of cells | 11.8% | own script |
-| clock skew | 60 ps at the registers | clk 44.1 ps at SS, 39.1 ps at FF; mean insertion 469.5 ps at SS | own script |
-| power | | 110.6 mW on the workload (macros by stated power, an estimate) | sign-off |
-| cells | about 50,000 (ceiling 100,050) | 75,909 after synthesis; 87,457 routed; engine register file at 12 entries | sign-off |
+| slew and load | Liberty limits | met; worst slew 0.305 ns against 0.32 ns at SS | sign-off |
+| clock slew | 60 ps | met, 29.1 ps at TT | sign-off clocks check |
+| static IR drop | 3% per rail | 2.36% VDD, 2.40% VSS, map in `runs/ir_drop.png` | sign-off |
+| SLVT share | at most 32% of cells | 22.7% | own script |
+| clock skew | 60 ps at the registers | clk 55.8 ps at SS, 36.3 ps at FF (macros counted as sinks); mean insertion 522.5 ps at SS | own script |
+| power | | 106.4 mW on the workload (release 1.0.1: 110.6 mW; macros by stated power, an estimate); by group and unit in the r18 record | sign-off, `scripts/power_table.py` |
+| cells | about 50,000 (ceiling 100,050) | 76,473 after synthesis; 82,887 routed; engine register file at 12 entries | sign-off |
 | 64-bin update | within 4,096 cycles at 12 entries | 1,027 cycles | bench, `FIGURE update_cycles` |
 | LLR rate | one X/Y pair per 16 cycles | 16 cycles | bench, `FIGURE llr_interval_cycles` |
 | carrier offset | tracked range stated | +-25 kHz; the model locks by the second bank at 0, +-22.4 and +-25 kHz, eight channel draws, both modulations | model tests |
@@ -89,10 +86,14 @@ Closed:
   replacement and stitching, floorplan, power grid, placement, a clock tree with one leaf for
   each clock gate and macro and balancing across them, hold repair in both modes, routing,
   fill, the threshold-swap ECO for setup and slew on the routed database, extraction and GDS.
-* Sign-off: `SIGNOFF PASS` in run r14, and `signoff run --release` passes on its build.
+* Sign-off: `SIGNOFF PASS` in run r18 (release 1.1), and `signoff run --release` passes on
+  its build; release 1.0.1 passed the same in run r14.
 * Own scripts on the routed netlist: scan shift through all 16 chains, four-state reset,
   SLVT share, clock skew and insertion delay; and the starting utilization on the floorplan,
-  judged against 54% since commit 1bc0f45.
+  judged against 54% since commit 1bc0f45 (53.5% in run r18).
+* Area recovery: the xp5 and xp67 sizes in mapping and repair and the scan order along the
+  clock tree (runs r15 to r18). The other levers measured, ABC's load and delay target,
+  moved area by less than 0.2% (run r15); the register lever was not needed.
 * Hand-off views by `make views`. Each corner and mode has a late timing model for setup and
   an early one for hold, both equal to the block's own port timing within 0.01 ps at its port
   loads. `make check-views` checks every view against its database, the models one-sided
@@ -101,18 +102,12 @@ Closed:
 
 Open and known weaknesses, none of them a sign-off miss:
 
-* Release 1.0.1 starts at 58.0% utilization (standard cells with taps and macros over the
-  core less the keep-out; 57.2% of the whole core), on the outline fixed at RTL freeze,
-  against 54% in the specification. Run r16 starts at 53.5% (52.8%), but is not a release.
-* Run r16 fails sign-off's clock slew at TT at `u_dmp.llr_valid` (92.4 ps against 60 ps),
-  a lone flop that the tree builder hung 80 um from its leaf buffer, and the own clock
-  report's skew at SS (66.4 ps against 60 ps; 48.5 ps on placement estimates after the
-  tree). After routing the free-running leaves arrive first and the demap's gated branches
-  last. The first stands in `signoff/pending`, whose locked list takes only sign-off's
-  items; the second is listed here.
-* The mapped xp cells draw a third more first-pass routing markers per um2 than other
-  logic (21,421 after the first pass in r16, 16,806 in release 1.0.1); the router clears
-  them in seven passes and 82 minutes at 8 threads.
+* The clk skew of release 1.1 is 55.8 ps at SS against the 60 ps limit (release 1.0.1:
+  44.1 ps). The earliest sink is a macro clock pin, aimed 10 ps ahead of the registers; the
+  balance works on placement estimates, and the margin was not tightened further.
+* The mapped xp cells draw more first-pass routing markers per um2 than other logic (21,603
+  after the first pass in run r18, 16,806 in release 1.0.1); the router clears them in
+  seven passes and 76 minutes at 8 threads.
 * Three mutants survive in every draw. Two (a ring send while core-ready is low, a bin RAM
   read enable held high) are caught by RTL assertions, but sign-off's mutation check runs
   without assertions and the bench may not reach inside the design to check macro pins or
@@ -123,9 +118,10 @@ Open and known weaknesses, none of them a sign-off miss:
   draw. The first bank after a core reset starts up to 19.7 degrees off at 22.4 kHz.
 * The reset sweep leaves out the 29 of 210 offsets that fall within 0.5 ns of a `ring_clk`
   edge.
-* Release 1.0.1 has 3,287 hold buffers, mostly for scan hops in shift; run r16 has 1,626.
-  On release 1.0.1's placement with the new order, every same-leaf scan hop that still
-  needed hold repair started at a flop that setup repair had moved to SLVT or LVT.
+* Release 1.1 inserted 1,417 hold buffers (757 for shift), release 1.0.1 3,291 (1,919). On
+  release 1.0.1's placement with the new order, every same-leaf scan hop that still needed
+  hold repair started at a flop that setup repair had moved to SLVT or LVT; that was not
+  addressed.
 * Sign-off's RTL comparison rests 590 of 27,953 compare points on random cycles rather than
   a proof.
 
