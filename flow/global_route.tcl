@@ -29,6 +29,20 @@ detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(BUILD)/7_1_congestion_repaired.rpt
 
+# SLEW ON THE FINAL GLOBAL ROUTES
+# Setup and hold repair and the new routes of the legalized cells can leave a net above the
+# slew that the first repair aimed at: in run r20 an OAI21xp5 driving 48 um (net
+# u_eng.read_data[106]) read 296 ps on these routes against the 256 ps aimed at, and 341.5 ps
+# against the 320 ps limit after detailed routing. A second repair on the final global routes
+# sized its driver up to OAI21x1; the changed cells are legalized and the design routed
+# globally once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
+spare_restore
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $::env(BUILD)/7_1_congestion_final.rpt
+
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so this finds nothing; it runs so that a
 # future LEF with rules is not passed by silence.
