@@ -69,8 +69,8 @@ foreach level {low high} {
 }
 
 # NETS WITHIN REACH
-# Signal nets driven by a standard cell within 10 um of the group's centre, nearest first,
-# whose worst setup slack leaves 100 ps for the extra load. Clock, scan, supply, port and
+# Signal nets driven by a standard cell within 15 um of the group's centre, nearest first,
+# whose worst setup slack leaves 150 ps for the extra load. Clock, scan, supply, port and
 # spare nets stay out, and so do drivers with escaped names, which the timer spells
 # differently.
 set candidates {}
@@ -87,7 +87,7 @@ foreach net [$block getNets] {
   if {[string first \\ [[$driver getInst] getName]] >= 0} continue
   set box [[$driver getInst] getBBox]
   set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
-  if {$distance > 10 * $dbu} continue
+  if {$distance > 15 * $dbu} continue
   lappend candidates [list $distance $net $driver]
 }
 set pool {}
@@ -96,18 +96,29 @@ foreach candidate [lsort -integer -index 0 $candidates] {
   set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
   if {$pin eq ""} continue
   set slack [get_property $pin slack_max]
-  if {$slack eq "" || $slack eq "INF" || $slack < 100} continue
+  if {$slack eq "" || $slack eq "INF" || $slack < 150} continue
   lappend pool [list $net $slack [expr {$distance / double($dbu)}]]
 }
-if {[llength $pool] < 9} {
-  error "only [llength $pool] nets within reach of spare group $group"
+set inputs 0
+foreach {kind inst} $cells {
+  if {$kind in {flop tielo tiehi}} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+}
+if {[llength $pool] < $inputs + 1} {
+  error "only [llength $pool] nets within reach of spare group $group, [expr {$inputs + 1}] needed"
 }
 
 # CONNECTIONS
-# The gates take their inputs in turn from the eight nearest nets, so that no net gains more
-# than four loads and no gate sees one net twice. The register's data input takes the
-# nearest further net on which it meets setup and hold at both corners. Outputs stay open,
-# so the block does the same as before.
+# Each gate input takes a net of its own, nearest first, so that every net gains one load.
+# In the first trial on run r20's database the gates took their inputs in turn from eight
+# nets, up to four loads a net; two of those nets, a NAND2xp5 and an OAI211xp5 output in
+# series ahead of u_ctl.u_frame.dmp_mask[5], lost 108 ps between them and setup missed by
+# 1.2 ps. The register's data input takes the nearest further net on which it meets setup
+# and hold at both corners. Outputs stay open, so the block does the same as before.
 set touched [dict create]
 set log [open $out/trial_connections.txt w]
 puts $log "# instance\tpin\tnet\tslack_ps\tdistance_um"
@@ -116,7 +127,7 @@ foreach {kind inst} $cells {
   if {$kind in {flop tielo tiehi}} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [lindex $pool [expr {$turn % 8}]] net slack distance
+    lassign [lindex $pool $turn] net slack distance
     $iterm disconnect
     $iterm connect $net
     dict set touched [$net getName] $net
@@ -128,7 +139,7 @@ set flop [dict get $cells flop]
 set data [$flop findITerm D]
 set flop_pin [get_pins [$flop getName]/D]
 set connected 0
-foreach candidate [lrange $pool 8 end] {
+foreach candidate [lrange $pool $turn end] {
   lassign $candidate net slack distance
   $data disconnect
   $data connect $net
