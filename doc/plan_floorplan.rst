@@ -245,7 +245,12 @@ region of the floorplan (keep-out edges, macro pin edges, the channel between th
 coefficient banks, other macro edges, standard-cell rows) and by the cell under each one.
 In run r16, with the xp sizes mapped, the first pass left 21,421 markers, 89% of them in the
 rows and most densely in the bank channel, and the router needed seven passes and 82
-minutes; in run r18 (release 1.1) 21,603, seven passes and 76 minutes. Setup and hold are repaired again on global-route parasitics. Filler and decoupling cells close the rows before detailed routing,
+minutes; in run r18 (release 1.1) 21,603, seven passes and 76 minutes. Slew, setup and hold
+are repaired again on global-route parasitics, slew with 20% of the limit in hand (256 ps at
+SS). The repaired cells are legalized and routed globally anew, and slew is repaired a second
+time on those final global routes, then legalized and routed once more: in run r20 setup and
+hold repair had left one OAI21xp5 driving 48 um at 296 ps on the final global routes, which
+reached 341.5 ps after detailed routing against the 320 ps limit. Filler and decoupling cells close the rows before detailed routing,
 so that the router sees them. The technology LEF states no antenna rules, so antenna repair
 finds nothing to do. The GDS merges the routed DEF with the kit's cell layouts. The register
 files and SRAMs have no layout in the kit and remain empty cells in it.

@@ -30,6 +30,7 @@ r17  f99874c   global route        -4.4      -0.0      8.1    0        n/a   9,9
 r18  16a8d84   clean sign-off run  +8.6      0.0       6.7    0        0     9,943     82,887   `r18_release.rst`
 r19  928b9db   clock tree          -0.7      -0.0      6.8    n/a      n/a   9,921     82,706   `r19_spare_placement.rst`
 r20  928b9db   sign-off, slew miss +5.2      0.0       1.9    0        0     10,010    83,556   `r20_spare_release.rst`
+r21  523128b   metal-only trial    -1.2      -0.0      2.0    n/a      0     10,010    83,556   `r21_spare_trial.rst`
 ==== ========= =================== ========= ========= ====== ======== ===== ========= ======== =============================
 
 The area of r01 is the scan netlist's standard-cell area at the floorplan, before repair.
@@ -37,7 +38,9 @@ The TNS of r07, r08 and r09 is -13.3 ps, -32.4 ps and -18.4 ps. Run r11 put the 
 commit b24cf89 through the flow of commit fcae934; its database was lost with the machine
 before its cell area was read. Run r13 reused the stages of r12 up to detailed routing,
 whose inputs it shares byte for byte, and ran the ECO and everything after it anew. Run r14
-is release 1.0.1, built from an empty folder in one go, and its layout equals r13's.
+is release 1.0.1, built from an empty folder in one go, and its layout equals r13's. Run r21 is
+the spare-cell trial on run r20's database (script of commit 523128b); its area and cells are
+r20's, since the trial adds no cell.
 ``signoff.csv`` holds the main figures of run r18, written by ``signoff run --record`` in
 that run, and sign-off's record check compares each later run with it; until run r18 it
 held those of runs r13 and r14, which are equal. ``r12_detail_route.rst``
