@@ -167,11 +167,43 @@ foreach net [concat [dict values $touched] $tie_nets] {
   }
 }
 global_route -end_incremental -congestion_report_file $out/trial_congestion.rpt
-detailed_route -output_drc $out/trial_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The incremental detailed route can stop with DRT-1231, a pin without an access point, on a
+# net that the trial did not touch but whose wires the router had to move: on run r22's
+# database the scan enable of u_eng.coef_write_data[81], 72 um from group 06, stopped the
+# first attempt after ten minutes. That net then loses its wires too and the route starts
+# again, up to five times; any other stop ends the trial.
+set freed {}
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/trial_route_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set routed [utl::teeStringEnd]
+  if {!$failed} break
+  if {![regexp {Pin (\S+) does not have access point} $routed -> pin_name] || [llength $freed] >= 5} {
+    error "trial route stopped: $message"
+  }
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "trial route stopped on $pin_name, whose instance is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  if {$net eq "NULL" || [$net getName] in $freed} {
+    error "trial route stopped again on $pin_name"
+  }
+  lappend freed [$net getName]
+  puts "trial: $pin_name has no access point, net [$net getName] is routed again as well"
+  global_route -start_incremental
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  global_route -end_incremental -congestion_report_file $out/trial_congestion.rpt
+}
 check_antennas -report_file $out/trial_antenna.rpt
 global_connect
 
 write_db $out/trial.odb
 write_def $out/trial.def
 write_verilog $out/trial.v
-puts "trial: [dict size $touched] nets connected to spare group $group"
+puts "trial: [dict size $touched] nets connected to spare group $group, [llength $freed] more routed again after DRT-1231"
