@@ -219,7 +219,12 @@ check-views-faults: views
 TRIAL_GROUP := 6
 build/trial/trial.odb: $(FINAL_ODB) flow/spare_trial.tcl flow/spares.tcl flow/libraries.tcl $(SDC_FILES)
 	mkdir -p build/trial
-	TRIAL_OUT=build/trial TRIAL_GROUP=$(TRIAL_GROUP) $(OPENROAD) -log build/trial/trial.log flow/spare_trial.tcl
+	rm -f build/trial/trial_freed.txt build/trial/trial_retry build/trial/trial_attempt_*.log
+	for attempt in 1 2 3 4 5 6; do \
+	  TRIAL_OUT=build/trial TRIAL_GROUP=$(TRIAL_GROUP) $(OPENROAD) -log build/trial/trial.log flow/spare_trial.tcl && exit 0; \
+	  [ -f build/trial/trial_retry ] || exit 1; \
+	  rm build/trial/trial_retry; mv build/trial/trial.log build/trial/trial_attempt_$$attempt.log; \
+	done; echo "trial: six sessions stopped on pins without access points"; exit 1
 
 build/trial_fault/trial.odb: build/trial/trial.odb
 	mkdir -p build/trial_fault

@@ -160,6 +160,19 @@ if {!$connected} {
 # ROUTING
 # The nets that gained a load lose their wires and are routed again, as are the tie nets,
 # which lost theirs.
+set freed {}
+if {[file exists $out/trial_freed.txt]} {
+  set file [open $out/trial_freed.txt]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name of trial_freed.txt not found"
+    }
+    lappend freed $name
+    lappend tie_nets $net
+  }
+  close $file
+}
 foreach net [concat [dict values $touched] $tie_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -171,15 +184,15 @@ global_route -end_incremental -congestion_report_file $out/trial_congestion.rpt
 # The incremental detailed route can stop with DRT-1231, a pin without an access point, on a
 # net that the trial did not touch but whose wires the router had to move: on run r22's
 # database the scan enable of u_eng.coef_write_data[81], 72 um from group 06, stopped the
-# first attempt after ten minutes. That net then loses its wires too and the route starts
-# again, up to five times; any other stop ends the trial.
-set freed {}
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/trial_route_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set routed [utl::teeStringEnd]
-  if {!$failed} break
-  if {![regexp {Pin (\S+) does not have access point} $routed -> pin_name] || [llength $freed] >= 5} {
+# first attempt after ten minutes. Routing again in the same session rerouted the whole
+# block (21,240 violations after the first pass), so the trial stops, names the net in
+# trial_freed.txt, and the next session destroys that net's wires with the touched ones.
+# The make recipe runs up to six sessions; any other stop ends the trial.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $out/trial_route_drc.rpt -droute_end_iter 64 -verbose 1} message]
+set routed [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {Pin (\S+) does not have access point} $routed -> pin_name]} {
     error "trial route stopped: $message"
   }
   set split [string last / $pin_name]
@@ -188,17 +201,14 @@ while 1 {
     error "trial route stopped on $pin_name, whose instance is not in the database"
   }
   set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  if {$net eq "NULL" || [$net getName] in $freed} {
-    error "trial route stopped again on $pin_name"
+  if {$net eq "NULL" || [$net getName] in $freed || [dict exists $touched [$net getName]]} {
+    error "trial route stopped on $pin_name, whose net was already routed again"
   }
-  lappend freed [$net getName]
-  puts "trial: $pin_name has no access point, net [$net getName] is routed again as well"
-  global_route -start_incremental
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  global_route -end_incremental -congestion_report_file $out/trial_congestion.rpt
+  set file [open $out/trial_freed.txt a]
+  puts $file [$net getName]
+  close $file
+  close [open $out/trial_retry w]
+  error "trial route stopped: $pin_name has no access point; net [$net getName] is routed again in the next session"
 }
 check_antennas -report_file $out/trial_antenna.rpt
 global_connect
