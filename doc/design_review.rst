@@ -261,8 +261,8 @@ to S5 appear here as SP1 to SP5, since S1 to S5 name the second review's finding
      - serious
      - A dont_touch flop stops the tree builder, and a spare flop off a chain fails the floorplan check and the chain view.
      - Gates, ties and tie nets dont_touch and fixed; spare registers fixed only, scan flops with a tied data input on a clk leaf and on a chain.
-     - Spare-cell view checked against the final database and against the list written at placement; clock report (skew within 60 ps); floorplan check; scan shift simulation through all 16 chains. Run r19: floorplan check passed with the spares unchanged after detailed placement. Run r20: clock report 53.8 ps at SS, scan shift through all 16 chains and the corrected spare-cell view check pass; sign-off of the run fails one slew item
-     - partly
+     - Spare-cell view checked against the final database and against the list written at placement; clock report (skew within 60 ps); floorplan check; scan shift simulation through all 16 chains. Run r19: floorplan check passed with the spares unchanged after detailed placement. Run r22 (release 1.2, ``make signoff`` from an empty build): SIGNOFF PASS, clock report 53.5 ps at SS, scan shift through all 16 chains of 572 (clk) and 206 flops, spare-cell view check 1,024 cells as placed and fixed
+     - covered
    * - SP3
      - serious
      - A trial judged by the release's configuration has no frozen table, so it judges nothing and a damaged trial cannot fail.
@@ -279,7 +279,7 @@ to S5 appear here as SP1 to SP5, since S1 to S5 name the second review's finding
      - minor
      - Telling the structure check about tied spares with open outputs would need an allow entry with no true reason if they raise nothing.
      - The structure check is run verbosely on the release build; an entry is added only for an item that is raised.
-     - ``signoff run --only structure -v`` on run r20's build: no item raised, no allow entry
+     - ``signoff run --only structure -v`` on the builds of runs r20 and r22: no item raised, no allow entry
      - covered
 
 Coverage

@@ -7,7 +7,7 @@ chip needs to place, connect, time and power the block. Ports and registers are 
 *Lichen-EQ interface*, and the floorplan is derived in *Lichen-EQ specification*, section
 Floorplan and physical design.
 
-Every figure below comes from the database of run r18 (commit 16a8d84, release 1.1, signed
+Every figure below comes from the database of run r22 (commit 2377117, release 1.2, signed
 off) and from the views that ``make views`` wrote from it, unless a row
 names another source. Figures that rest on the register files' and SRAMs' typical-only
 timing views or on their stated power are estimates, and are marked so.
@@ -54,9 +54,9 @@ arcs are the block's own margins at each input. OpenROAD's model writer gives ea
 clock-to-output arc the latest arrival at the port, which would be optimistic for hold, so
 the generator moves each output's rise and fall tables until, at the port's own load (the
 budget table's load plus the pin's net inside the block), they give the block's latest
-arrival in the late model and its earliest arrival in the early one. On the r18 database the
-early arcs lie 10.3 to 40.1 ps before the writer's at SS and 4.9 to 19.7 ps before them at
-FF, and the late arcs 0.4 to 2.4 ps after them. At a load other than the budget table's, an
+arrival in the late model and its earliest arrival in the early one. On the r22 database the
+early arcs lie 9.6 to 38.1 ps before the writer's at SS and 4.1 to 18.4 ps before them at
+FF, and the late arcs 0.4 to 6.0 ps after them. At a load other than the budget table's, an
 arc follows the slope of the writer's table.
 
 The models need care in three further respects:
@@ -65,9 +65,9 @@ The models need care in three further respects:
   wires by 5% (10% on the macros), and the models are written without those derates, so the
   chip applies its own derate to their arcs.
 * ``rst_n`` and ``ring_rst_n`` are asynchronous at their pins. Inside the block ``rst_n``
-  reaches the first stage of its synchronizer in 16.7 ps at SS (9.6 ps at FF), against the
-  block's bound of 1.8 ns from the pin that ignores clock latency, so 1,747 ps of the bound
-  are left at SS once the flop's setup is counted (1,751 ps for ``ring_rst_n``). A model
+  reaches the first stage of its synchronizer in 15.3 ps at SS (8.9 ps at FF), against the
+  block's bound of 1.8 ns from the pin that ignores clock latency, so 1,754.3 ps of the bound
+  are left at SS once the flop's setup is counted (1,753.8 ps for ``ring_rst_n``). A model
   cannot carry such a bound, and the setup arc that the writer derives for each reset pin
   against its clock does not stand for it. The chip sets a false path to the models' reset
   pins and bounds its own path from the reset source to each pin with
@@ -88,7 +88,7 @@ left corner in block coordinates. The core lies 2.16 um inside every edge.
 
 Every signal pin is a 0.024 x 0.084 um shape at the die edge, on M4 on the west and east
 edges and on M5 on the south edge. The table gives each port's centres along its edge, from
-the lower (west) end. It is generated from the r18 database by
+the lower (west) end. It is generated from the r22 database by
 ``scripts/views/pin_table.tcl``; the pins stand where they stood in release 1.0.1.
 
 ============== ====== ===== ===== ===== ======================
@@ -137,10 +137,10 @@ from the landing points down to the cell pins. The drop in the chip grid above t
 points is not included and must be budgeted at the chip.
 
 =====  ========================  ==============================================================
-rail   static drop (r18)         worst point
+rail   static drop (r22)         worst point
 =====  ========================  ==============================================================
-VDD    2.36% (16.5 mV)           output RAM, ``u_fft.u_output_ram``, at (192.5, 76.6) um
-VSS    2.40% (16.8 mV)           first-stage delay RAM, ``u_fft.u_delay1.u_delay_ram``, at
+VDD    2.35% (16.5 mV)           output RAM, ``u_fft.u_output_ram``, at (192.5, 76.6) um
+VSS    2.39% (16.7 mV)           first-stage delay RAM, ``u_fft.u_delay1.u_delay_ram``, at
                                  (49.7, 20.7) um
 =====  ========================  ==============================================================
 
@@ -175,15 +175,15 @@ Clocks
 to 1.8 ns, and the chip needs no constraint between the two clocks. The insertion delay is the
 mean clock arrival at the registers, and the skew is the spread of the arrivals, from the clk
 pin (or the ring_clk pin) to each register's clock pin. The figures come from
-``scripts/clock_report.tcl`` on the r18 database with its SPEF.
+``scripts/clock_report.tcl`` on the r22 database with its SPEF.
 
 =========  ======  ========  ==========  ==============  ==============  =========
 clock      corner  sinks     period      insertion (ps)  range (ps)      skew (ps)
 =========  ======  ========  ==========  ==============  ==============  =========
-clk        SS      8,531     909 ps      522.5           490.3 to 546.1  55.8
-clk        FF      8,531     909 ps      293.4           271.3 to 307.6  36.3
-ring_clk   SS      206       10 ns       114.9           111.9 to 117.7  5.8
-ring_clk   FF      206       10 ns       62.9            60.1 to 64.8    4.7
+clk        SS      8,595     909 ps      458.4           438.2 to 491.8  53.5
+clk        FF      8,595     909 ps      257.2           239.5 to 282.4  42.9
+ring_clk   SS      206       10 ns       115.3           112.4 to 119.9  7.5
+ring_clk   FF      206       10 ns       62.8            60.1 to 65.8    5.8
 =========  ======  ========  ==========  ==============  ==============  =========
 
 The skew of ``clk`` is within the project's 60 ps aim. The chip should balance its own tree
@@ -216,8 +216,8 @@ with BUFx2_ASAP7_75t_R and every other input with BUFx4_ASAP7_75t_R. The timing 
 the drivers out, and the chip times its own. The clock uncertainty is 27 ps for setup on
 ``clk`` in func, 300 ps on both clocks at 100 MHz, and 8 ps for hold everywhere.
 
-In the r18 sign-off run setup is met at SS with 8.6 ps to spare, and hold is met in both
-modes at every corner (6.7 ps at FF, 15.0 ps in shift at SS).
+In the r22 sign-off run setup is met at SS with 6.9 ps to spare, and hold is met in both
+modes at every corner (2.8 ps at FF, 18.8 ps in shift at SS).
 
 Resets
 ------
@@ -243,7 +243,8 @@ lengths, and the behaviour at the ports in *Lichen-EQ interface*, section Resets
 Scan
 ----
 
-Every flop is a scan flop (SDFH), and the 8,722 of them form 16 chains. Chain i runs from
+Every flop is a scan flop (SDFH), and the 8,786 of them, the 64 spare registers among them,
+form 16 chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk`` domain and chain 15 the
 ``ring_clk`` domain alone. In shift ``scan_en`` is high and both clocks run at 100 MHz. In
 func ``scan_en`` must be held at 0.
@@ -255,11 +256,7 @@ delivers it true.
 ===========  =========  ==============
 chains       clock      length (flops)
 ===========  =========  ==============
-0, 1, 2, 4,  clk        568
-5, 6, 8, 9,
-10, 12, 13
-3, 7, 11,    clk        567
-14
+0 to 14      clk        572
 15           ring_clk   206
 ===========  =========  ==============
 
@@ -280,8 +277,7 @@ Spare cells
 -----------
 
 From release 1.2 on, the block carries 64 groups of spare cells for a change in the metal
-and via layers alone; release 1.1 has none. Release 1.2 is not signed off yet (run r20 misses
-one slew item), so this section describes its layout as run r20 built it.
+and via layers alone; release 1.1 has none.
 A group holds two INVx1, two NAND2xp5, two NOR2xp67, AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5,
 XOR2xp5, XNOR2xp5, BUFx2, one scan register SDFHx1, and a TIELOx1 and a TIEHIx1 that hold
 its inputs, all RVT. The reasons for each kind and the groups' placement are in *Lichen-EQ

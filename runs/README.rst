@@ -31,6 +31,7 @@ r18  16a8d84   clean sign-off run  +8.6      0.0       6.7    0        0     9,9
 r19  928b9db   clock tree          -0.7      -0.0      6.8    n/a      n/a   9,921     82,706   `r19_spare_placement.rst`
 r20  928b9db   sign-off, slew miss +5.2      0.0       1.9    0        0     10,010    83,556   `r20_spare_release.rst`
 r21  523128b   metal-only trial    -1.2      -0.0      2.0    n/a      0     10,010    83,556   `r21_spare_trial.rst`
+r22  2377117   clean sign-off run  +6.9      0.0       2.8    0        0     10,011    83,562   `r22_release.rst`
 ==== ========= =================== ========= ========= ====== ======== ===== ========= ======== =============================
 
 The area of r01 is the scan netlist's standard-cell area at the floorplan, before repair.
@@ -41,9 +42,9 @@ whose inputs it shares byte for byte, and ran the ECO and everything after it an
 is release 1.0.1, built from an empty folder in one go, and its layout equals r13's. Run r21 is
 the spare-cell trial on run r20's database (script of commit 523128b); its area and cells are
 r20's, since the trial adds no cell.
-``signoff.csv`` holds the main figures of run r18, written by ``signoff run --record`` in
-that run, and sign-off's record check compares each later run with it; until run r18 it
-held those of runs r13 and r14, which are equal. ``r12_detail_route.rst``
+``signoff.csv`` holds the main figures of run r22, written by ``signoff run --record`` in
+that run, and sign-off's record check compares each later run with it; until run r22 it
+held those of run r18, and before that those of runs r13 and r14, which are equal. ``r12_detail_route.rst``
 studies the detailed routing of run r12, which r13 reused.
 
 Run r15 placed the xp variant of the lever study (RTL of 072cfdc, DONT_USE of r16, 5
@@ -52,14 +53,15 @@ slew at one flop and the own skew limit, so it is not a release. Its layout pict
 ``r16_layout.png``, made by ``scripts/placement_picture.py`` from its final DEF. The hold of
 r17 is the flow's own at global route, at FF.
 
-Run r18 is release 1.1, built from an empty folder in one go at commit 16a8d84. The layout
-picture ``layout.png`` and the drop map ``ir_drop.png`` are from run r18, made by
+Run r18 is release 1.1, built from an empty folder in one go at commit 16a8d84. Run r22 is
+release 1.2, built the same way at commit 2377117. The layout
+picture ``layout.png`` and the drop map ``ir_drop.png`` are from run r22, made by
 ``scripts/placement_picture.py`` from its final DEF and by ``scripts/ir_map.py`` from
 sign-off's voltage files.
 
 Releases are named by commit. Release 1.0 is commit d523624, which records run r13 of commit
 8d36302. Release 1.0.1 is commit 330bd49, run r14. Release 1.1 is the commit that records run r18
-of commit 16a8d84.
+of commit 16a8d84, and release 1.2 the commit that records run r22 of commit 2377117.
 
 RTL freeze
 ----------

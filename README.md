@@ -10,61 +10,62 @@ phase of each polarization from a pilot-aided reference and sends 5-bit max-log 
 
 ![Routed block](runs/layout.png)
 
-Routed block of run r18: macros dark, the process-monitor keep-out pink, registers coloured
+Routed block of run r22: macros dark, the process-monitor keep-out pink, registers coloured
 by unit (transform blue, butterfly orange, engine green, phase and demap red, control
-purple, ring brown), other cells and fill grey.
+purple, ring brown), the 64 spare-cell groups framed in black, other cells and fill grey.
 
-**Status: signed off, release 1.1.** Run r18 is `make signoff` at commit 16a8d84 on a fresh
-clone with an empty build folder, in one go (3 h 23 min at 8 threads). It gave
-`SIGNOFF PASS` for `lichen_eq`, the project's own scripts (5 of 5) and view checks (13 of
-13) passed on the same database, `signoff run --release` on that build passed, and
-`make check-views-faults` caught every damaged view. Release 1.1 is the commit that records
-run r18; it differs from commit 16a8d84 only in documents and in the power and area table
-scripts, which `make signoff` does not run. The figures below come from run r18 unless a row
-names another source (run record *r18: release 1.1 from an empty build folder*).
+**Status: signed off, release 1.2.** Run r22 is `make signoff` at commit 2377117 on a fresh
+clone with an empty build folder, in one go (2 h 41 min at 8 threads). It gave
+`SIGNOFF PASS` for `lichen_eq`, the project's own scripts (5 of 5) and view checks (14 of
+14) passed on the same database, `signoff run --release` on that build passed (28 checks),
+and `signoff lock` passes in the project. Release 1.2 is the commit that records run r22; it
+differs from commit 2377117 only in documents and in the spare-cell trial script, which
+`make signoff` does not run. The figures below come from run r22 unless a row names another
+source (run record *r22: release 1.2 from an empty build folder*).
 
-Release 1.2, which adds 64 groups of spare cells for metal-only changes without changing
-what the block does, is not signed off yet. Its candidate run r20 (`make signoff` at commit
-928b9db from an empty build folder) passed 26 of sign-off's checks and failed one: three
-pins of one net reach 0.3415 ns of slew at SS against 0.32, behind an SLVT OAI21xp5 that
-the routed ECO cannot strengthen (run record *r20: release 1.2 candidate with spare cells*,
-and the pending list). The metal-only trial on the spare cells has not run yet. Until then
-release 1.1 is the signed-off design, and the targets table below gives its figures.
+Release 1.2 adds 64 groups of spare cells (16 RVT cells each, a scan register among them)
+for metal-only changes, without changing what the block does: the synthesized netlist is
+byte for byte release 1.1's, and the starting utilization is 53.8% with the spares counted.
+The groups are created in the floorplan, placed and fixed after global placement, and held
+through every repair; the spare-cell list is a checked view.
+The metal-only trial on release 1.2's database has not passed yet: on run r20's database
+(run r21) it kept every cell and routed clean but missed setup by 1.2 ps, through the way
+its script chose nets, which is since corrected.
 
-Release 1.1 recovers standard-cell area on the outline of release 1.0.1, without changing
-what the block does: synthesis maps the xp5 and xp67 cell sizes (run r15), repair may swap
-and size them (run r17), and the scan chains are reordered along the clock tree. It starts
-at 53.5% utilization against release 1.0.1's 58.0%, inserts 1,417 hold buffers instead of
-3,291, and draws 106.4 mW instead of 110.6 mW. The clock-tree stage mends far and oversized
-register leaves, and the routed ECO no longer swaps clock cells (run record r18).
+Release 1.1 (commit 32cb9d5, run r18) recovered standard-cell area on the outline of release
+1.0.1 without changing what the block does: synthesis maps the xp5 and xp67 cell sizes (run
+r15), repair may swap and size them (run r17), and the scan chains are reordered along the
+clock tree. It started at 53.5% utilization against release 1.0.1's 58.0%, inserted 1,417
+hold buffers instead of 3,291, and drew 106.4 mW instead of 110.6 mW.
 
 Releases are named by commit; the repository carries no tags. Release 1.0 is commit d523624
 (figures of run r13 at commit 8d36302). Release 1.0.1 is commit 330bd49 (run r14); it changes
 no layout against release 1.0, corrects the hand-off views, gates the RTL assertions on
-their reset and adds the bench case phasor_reset. Each release stays buildable from its
-commit.
+their reset and adds the bench case phasor_reset. Release 1.1 is commit 32cb9d5 (run r18 at
+commit 16a8d84). Each release stays buildable from its commit.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.1 GHz (0.909 ns) at SS | met, setup +8.6 ps at SS in func, extracted (release 1.0.1: +5.1 ps) | sign-off |
-| hold | every corner, both modes | met, worst 6.7 ps at FF (release 1.0.1: 4.8 ps); 15.0 ps in shift at SS | sign-off |
+| core clock | 1.1 GHz (0.909 ns) at SS | met, setup +6.9 ps at SS in func, extracted (release 1.1: +8.6 ps) | sign-off |
+| hold | every corner, both modes | met, worst 2.8 ps at FF on a register-file write address (release 1.1: 6.7 ps); 18.8 ps in shift at SS | sign-off |
 | register ring clock | 100 MHz, asynchronous | met in func and shift; crossings bounded to 1.8 ns | sign-off |
 | scan shift | 100 MHz, 16 chains | timed in shift; all 16 chains shift a pattern end to end in gate simulation | sign-off, own script |
 | sample input delay | 410 ps | met; inputs registered at the west edge | sign-off |
 | LLR output delay | 500 ps | met | sign-off |
-| port registers' clock | near the mean arrival | met, port skew 13.0 ps at SS | sign-off clocks check |
-| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um (30,542 um2); met, 53.5% at the floorplan on the specification's definition (standard cells with taps and macros over the core less the keep-out), 52.8% of the whole core; release 1.0.1: 58.0% (57.2%) | floorplan report, own script |
+| port registers' clock | near the mean arrival | met, port skew 20.2 ps at SS | sign-off clocks check |
+| outline | rectangle 1.3:1, 54% starting utilization | 199.152 x 153.360 um (30,542 um2); met, 53.8% at the floorplan on the specification's definition (standard cells with taps and macros over the core less the keep-out), the 1,024 spare cells counted, 53.1% of the whole core; release 1.1: 53.5%, release 1.0.1: 58.0% | floorplan report, own script |
 | keep-out | 20 x 20 um, centred, 40% up, no cells, no M1-M5 | placement and M1-M5 routing blockage; M6 and M7 gaps left to the chip | CI, sign-off |
 | signal layers | M1 to M7 | routed on M2 to M7, no router violation, no open or short | sign-off |
-| slew and load | Liberty limits | met; worst slew 0.305 ns against 0.32 ns at SS | sign-off |
-| clock slew | 60 ps | met, 29.1 ps at TT | sign-off clocks check |
-| static IR drop | 3% per rail | 2.36% VDD, 2.40% VSS, map in `runs/ir_drop.png` | sign-off |
-| SLVT share | at most 32% of cells | 22.7% | own script |
-| clock skew | 60 ps at the registers | clk 55.8 ps at SS, 36.3 ps at FF (macros counted as sinks); mean insertion 522.5 ps at SS | own script |
-| power | | 106.4 mW on the workload (release 1.0.1: 110.6 mW; macros by stated power, an estimate); by group and unit in the r18 record | sign-off, `scripts/power_table.py` |
-| cells | about 50,000 (ceiling 100,050) | 76,463 standard cells and 9 macros in the synthesized netlist (sign-off's synth_cells; Yosys's statistics count 76,464 standard cells, one more than the netlist it writes); 82,887 placed and routed (sign-off's placement check); engine register file at 12 entries | sign-off, synthesis report |
+| slew and load | Liberty limits | met; worst slew 0.282 ns against 0.32 ns at SS | sign-off |
+| clock slew | 60 ps | met, 32.6 ps at TT | sign-off clocks check |
+| static IR drop | 3% per rail | 2.35% VDD, 2.39% VSS, map in `runs/ir_drop.png` | sign-off |
+| SLVT share | at most 32% of cells | 22.0% | own script |
+| clock skew | 60 ps at the registers | clk 53.5 ps at SS, 42.9 ps at FF (macros counted as sinks; sign-off's clocks check 52.3 ps); mean insertion 458.4 ps at SS (release 1.1: 55.8 ps, 522.5 ps) | own script |
+| power | | 106.6 mW on the workload (release 1.1: 106.4 mW; macros by stated power, an estimate); by group in the r22 record, by unit in the r18 record | sign-off, `scripts/power_table.py` |
+| cells | about 50,000 (ceiling 100,050) | 76,463 standard cells and 9 macros in the synthesized netlist (sign-off's synth_cells; Yosys's statistics count 76,464 standard cells, one more than the netlist it writes); 83,562 placed and routed with the spares (sign-off's placement check); engine register file at 12 entries | sign-off, synthesis report |
+| spare cells | room for metal-only changes | 64 groups of 16 cells (1,024 cells, 95.2 um2) counted in the starting utilization; every standard cell within 32.3 um of a group, each unit's within 17.5 um; metal-only trial not yet passed | own scripts, spare-cell view check, `make trial` |
 | 64-bin update | within 4,096 cycles at 12 entries | 1,027 cycles | bench, `FIGURE update_cycles` |
 | LLR rate | one X/Y pair per 16 cycles | 16 cycles | bench, `FIGURE llr_interval_cycles` |
 | carrier offset | tracked range stated | +-25 kHz; the model locks by the second bank at 0, +-22.4 and +-25 kHz, eight channel draws, both modulations | model tests |
@@ -94,19 +95,19 @@ Closed:
   replacement and stitching, floorplan, power grid, placement, a clock tree with one leaf for
   each clock gate and macro and balancing across them, hold repair in both modes, routing,
   fill, the threshold-swap ECO for setup and slew on the routed database, extraction and GDS.
-* Sign-off: `SIGNOFF PASS` in run r18 (release 1.1), and `signoff run --release` passes on
-  its build; release 1.0.1 passed the same in run r14.
+* Sign-off: `SIGNOFF PASS` in run r22 (release 1.2), and `signoff run --release` passes on
+  its build; release 1.1 passed the same in run r18 and release 1.0.1 in run r14.
 * Own scripts on the routed netlist: scan shift through all 16 chains, four-state reset,
   SLVT share, clock skew and insertion delay; and the starting utilization on the floorplan,
-  judged against 54% since commit 1bc0f45 (53.5% in run r18).
+  judged against 54% since commit 1bc0f45 (53.8% in run r22, the spares counted).
 * Area recovery: the xp5 and xp67 sizes in mapping and repair and the scan order along the
   clock tree (runs r15 to r18). The other levers measured, ABC's load and delay target,
   moved area by less than 0.2% (run r15); the register lever was not needed.
 * Spare cells for metal-only changes, specified in *Lichen-EQ specification*, section Spare
   cells, and built by the flow: 64 groups of 16 RVT cells with a scan register each,
   created in the floorplan, placed and fixed after global placement, held through every
-  repair (runs r19 and r20). The starting utilization counts them (53.8% in run r20) and
-  the script fails on a floorplan without them. The spare-cell list is a checked view.
+  repair (runs r19, r20 and r22). The starting utilization counts them (53.8% in run r22)
+  and the script fails on a floorplan without them. The spare-cell list is a checked view.
 * Hand-off views by `make views`. Each corner and mode has a late timing model for setup and
   an early one for hold, both equal to the block's own port timing within 0.01 ps at its port
   loads. `make check-views` checks every view against its database, the models one-sided
@@ -115,27 +116,21 @@ Closed:
 
 Open for release 1.2 (spare cells):
 
-* Sign-off's electrical check fails in run r20 on one net, `u_eng.read_data[106]`, at
-  0.3415 ns of slew at SS against 0.32 (pending list). Its driver is an OAI21xp5 already in
-  SLVT, and the routed ECO only swaps thresholds in place. Not yet fixed.
-* Hold at FF is 1.9 ps in run r20 (release 1.1: 6.7 ps), on a register-file write address
+* The metal-only trial (`make trial`, `make trial-fault`) on release 1.2's database: the
+  moved-cell variant fails the frozen check as it must (run r21), but no trial has yet
+  passed timing; see run records r21 and r22.
+
+Open and known weaknesses of release 1.2, none of them a sign-off miss:
+
+* The clk skew of release 1.2 is 53.5 ps at SS against the 60 ps limit (release 1.1:
+  55.8 ps). The earliest sink is a macro clock pin, aimed 10 ps ahead of the registers, and
+  the latest a spare register; the balance works on placement estimates, and the margin was
+  not tightened further.
+* Hold at FF is 2.8 ps in run r22 (release 1.1: 6.7 ps), on a register-file write address
   with a 50 ps hold requirement; met, but thin.
-* The metal-only trial (`make trial`, `make trial-fault`) has not run on any build: its
-  first start on run r20's database was killed by the memory limit beside sign-off (the
-  incremental detailed route takes about 28 GB).
-* `signoff run --release`, `runs/signoff.csv` and the integration notes' figures for 1.2
-  wait for a passing run. The view checks and their fault run (20 of 20 caught, the three
-  spare-cell faults among them) pass on run r20's build with the spare-cell check as
-  corrected after that run.
-
-Open and known weaknesses of release 1.1, none of them a sign-off miss:
-
-* The clk skew of release 1.1 is 55.8 ps at SS against the 60 ps limit (release 1.0.1:
-  44.1 ps). The earliest sink is a macro clock pin, aimed 10 ps ahead of the registers; the
-  balance works on placement estimates, and the margin was not tightened further.
-* The mapped xp cells draw more first-pass routing markers per um2 than other logic (21,603
-  after the first pass in run r18, 16,806 in release 1.0.1); the router clears them in
-  seven passes and 76 minutes at 8 threads.
+* The mapped xp cells draw more first-pass routing markers per um2 than other logic (21,277
+  after the first pass in run r22, 16,806 in release 1.0.1); the router clears them in
+  seven passes and 64 minutes at 8 threads.
 * Three mutants survive in every draw. Two (a ring send while core-ready is low, a bin RAM
   read enable held high) are caught by RTL assertions, but sign-off's mutation check runs
   without assertions and the bench may not reach inside the design to check macro pins or
@@ -146,11 +141,12 @@ Open and known weaknesses of release 1.1, none of them a sign-off miss:
   draw. The first bank after a core reset starts up to 19.7 degrees off at 22.4 kHz.
 * The reset sweep leaves out the 29 of 210 offsets that fall within 0.5 ns of a `ring_clk`
   edge.
-* Release 1.1 inserted 1,417 hold buffers (757 for shift), release 1.0.1 3,291 (1,919). On
+* Release 1.2 inserted 1,358 hold buffers (798 for shift), release 1.1 1,417 (757) and
+  release 1.0.1 3,291 (1,919). On
   release 1.0.1's placement with the new order, every same-leaf scan hop that still needed
   hold repair started at a flop that setup repair had moved to SLVT or LVT; that was not
   addressed.
-* Sign-off's RTL comparison rests 590 of 27,953 compare points on random cycles rather than
+* Sign-off's RTL comparison rests 595 of 27,967 compare points on random cycles (run r22) rather than
   a proof.
 
 ## Running
@@ -194,6 +190,6 @@ stage when the content of its inputs changes.
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | own checks (floorplan, scan shift, four-state reset, SLVT share, utilization, clock skew), view checks, picture and drop-map generators |
-| `signoff/` | sign-off configurations (the block, and the spare-cell trial), their shared part, locked limits, open items |
+| `signoff/` | sign-off configurations (the block, and the spare-cell trial), their shared part, locked limits |
 | `doc/` | specification, interface, integration notes, review, verification and test plan |
 | `runs/` | run table, run records, sign-off figures (`signoff.csv`), the layout picture and the drop map |
