@@ -267,14 +267,14 @@ to S5 appear here as SP1 to SP5, since S1 to S5 name the second review's finding
      - serious
      - A trial judged by the release's configuration has no frozen table, so it judges nothing and a damaged trial cannot fail.
      - The trial has its own configuration with the locked limits, its own database and GDS, and a frozen table that starts from the release's final database and keeps base layers, pins and outline.
-     - ``make trial`` with frozen's figures; ``make trial-fault``, the routed trial with one spare cell moved by the trial script, failing the frozen check
-     - open
+     - ``make trial`` with frozen's figures; ``make trial-fault``, the routed trial with one spare cell moved by the trial script, failing the frozen check. Run r23 on release 1.2's database: frozen 3 of 3 (0 cells moved, 110 nets rerouted), routing, DRC, LVS and timing pass; the moved-cell variant fails frozen (runs r21 and r23)
+     - covered
    * - SP4
      - serious
      - A trial that connects only gate inputs never reaches a spare register, and the incremental router also moves neighbouring wires and clock trunks.
      - The trial connects the group's register too, is timed by sign-off, and the own clock report runs on its database.
-     - Trial record: setup, hold and clk skew beside the release's
-     - open
+     - Trial record: setup, hold and clk skew beside the release's. Run r23: the register's data input and the 29 gate inputs connected; setup +6.8 ps (release +6.9), hold 2.7 ps at FF (2.8), clk skew 54.0 ps in the clock report (53.5), sign-off's timing passes
+     - covered
    * - SP5
      - minor
      - Telling the structure check about tied spares with open outputs would need an allow entry with no true reason if they raise nothing.

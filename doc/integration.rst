@@ -291,15 +291,20 @@ scan chain, so it shifts like every other register and its data input is the onl
 change needs to free. Its output is the inverted QN, which also drives the next cell of its
 chain, so new loads join that net.
 
-A metal-only change on the released database runs like the trial prepared for release 1.2
-(``make trial``, script ``flow/spare_trial.tcl``; not yet run on a build):
+A metal-only change on the released database runs like the trial of release 1.2
+(``make trial``, script ``flow/spare_trial.tcl``; runs r21 and r23 in *Lichen-EQ runs*):
 
 1. Take the group nearest the logic to change from ``lichen_eq_spares.txt``.
 2. In an OpenROAD session on the final database, lift dont_touch from the group's cells and
    tie nets, start an incremental global route, move each needed input from its tie net to
    its signal net, and connect each used output to its loads.
 3. Destroy the wires of every net whose pins changed, end the incremental global route and
-   run the detailed router, which also moves neighbouring wires and clock trunks.
+   run the detailed router, which also moves neighbouring wires and clock trunks. If it stops
+   on a pin without an access point (DRT-1231), start again from the released database and
+   destroy that pin's net's wires as well; a second route in the same session reroutes the
+   whole block.
+   New loads cost their nets time: on run r20's database three and four spare inputs on two
+   nets in series cost one path 108 ps, so time the change before it is routed.
 4. Sign off under a configuration of its own whose ``[frozen]`` table starts from the released
    database and keeps ``base_layers``, ``pins`` and ``outline``, with timing, and run the
    clock report on the changed database.

@@ -32,6 +32,7 @@ r19  928b9db   clock tree          -0.7      -0.0      6.8    n/a      n/a   9,9
 r20  928b9db   sign-off, slew miss +5.2      0.0       1.9    0        0     10,010    83,556   `r20_spare_release.rst`
 r21  523128b   metal-only trial    -1.2      -0.0      2.0    n/a      0     10,010    83,556   `r21_spare_trial.rst`
 r22  2377117   clean sign-off run  +6.9      0.0       2.8    0        0     10,011    83,562   `r22_release.rst`
+r23  7a41ff8   metal-only trial    +6.8      0.0       2.7    n/a      0     10,011    83,562   `r23_spare_trial.rst`
 ==== ========= =================== ========= ========= ====== ======== ===== ========= ======== =============================
 
 The area of r01 is the scan netlist's standard-cell area at the floorplan, before repair.
@@ -41,7 +42,8 @@ before its cell area was read. Run r13 reused the stages of r12 up to detailed r
 whose inputs it shares byte for byte, and ran the ECO and everything after it anew. Run r14
 is release 1.0.1, built from an empty folder in one go, and its layout equals r13's. Run r21 is
 the spare-cell trial on run r20's database (script of commit 523128b); its area and cells are
-r20's, since the trial adds no cell.
+r20's, since the trial adds no cell. Run r23 is the same trial on run r22's database (script
+of commit 7a41ff8).
 ``signoff.csv`` holds the main figures of run r22, written by ``signoff run --record`` in
 that run, and sign-off's record check compares each later run with it; until run r22 it
 held those of run r18, and before that those of runs r13 and r14, which are equal. ``r12_detail_route.rst``

@@ -172,3 +172,6 @@ router, seven passes: 21,277, 2,912, 2,043, 39, 4, 4, 0; peak 27.8 GB), the ECO 
 126. Sign-off took 22 minutes.
 
 The ECO swapped 22 cells to SLVT for setup and found no pin over 300 ps of slew.
+
+The metal-only trial on this build is run r23 (record *r23: metal-only trial on release
+1.2's database*).

@@ -19,8 +19,8 @@ clone with an empty build folder, in one go (2 h 41 min at 8 threads). It gave
 `SIGNOFF PASS` for `lichen_eq`, the project's own scripts (5 of 5) and view checks (14 of
 14) passed on the same database, `signoff run --release` on that build passed (28 checks),
 and `signoff lock` passes in the project. Release 1.2 is the commit that records run r22; it
-differs from commit 2377117 only in documents and in the spare-cell trial script, which
-`make signoff` does not run. The figures below come from run r22 unless a row names another
+differs from commit 2377117 only in documents and in the spare-cell trial (its script and
+its make recipe), which `make signoff` does not run. The figures below come from run r22 unless a row names another
 source (run record *r22: release 1.2 from an empty build folder*).
 
 Release 1.2 adds 64 groups of spare cells (16 RVT cells each, a scan register among them)
@@ -28,9 +28,12 @@ for metal-only changes, without changing what the block does: the synthesized ne
 byte for byte release 1.1's, and the starting utilization is 53.8% with the spares counted.
 The groups are created in the floorplan, placed and fixed after global placement, and held
 through every repair; the spare-cell list is a checked view.
-The metal-only trial on release 1.2's database has not passed yet: on run r20's database
-(run r21) it kept every cell and routed clean but missed setup by 1.2 ps, through the way
-its script chose nets, which is since corrected.
+The metal-only trial on release 1.2's database (run r23, `make trial`) connected all 30
+inputs of spare group 06 to nets nearby, rerouted 110 nets and moved no cell; frozen,
+routing, DRC, LVS and timing passed, with setup +6.8 ps, hold 2.7 ps and clk skew 54.0 ps,
+and the same trial with one spare cell moved fails the frozen check (`make trial-fault`).
+Its first run, on run r20's database (run r21), missed setup by 1.2 ps through the way its
+script then chose nets.
 
 Release 1.1 (commit 32cb9d5, run r18) recovered standard-cell area on the outline of release
 1.0.1 without changing what the block does: synthesis maps the xp5 and xp67 cell sizes (run
@@ -65,7 +68,7 @@ commit 16a8d84). Each release stays buildable from its commit.
 | clock skew | 60 ps at the registers | clk 53.5 ps at SS, 42.9 ps at FF (macros counted as sinks; sign-off's clocks check 52.3 ps); mean insertion 458.4 ps at SS (release 1.1: 55.8 ps, 522.5 ps) | own script |
 | power | | 106.6 mW on the workload (release 1.1: 106.4 mW; macros by stated power, an estimate); by group in the r22 record, by unit in the r18 record | sign-off, `scripts/power_table.py` |
 | cells | about 50,000 (ceiling 100,050) | 76,463 standard cells and 9 macros in the synthesized netlist (sign-off's synth_cells; Yosys's statistics count 76,464 standard cells, one more than the netlist it writes); 83,562 placed and routed with the spares (sign-off's placement check); engine register file at 12 entries | sign-off, synthesis report |
-| spare cells | room for metal-only changes | 64 groups of 16 cells (1,024 cells, 95.2 um2) counted in the starting utilization; every standard cell within 32.3 um of a group, each unit's within 17.5 um; metal-only trial not yet passed | own scripts, spare-cell view check, `make trial` |
+| spare cells | room for metal-only changes | 64 groups of 16 cells (1,024 cells, 95.2 um2) counted in the starting utilization; every standard cell within 32.3 um of a group, each unit's within 17.5 um; a metal-only trial through one group passes frozen, routing, DRC, LVS and timing (run r23) | own scripts, spare-cell view check, `make trial` |
 | 64-bin update | within 4,096 cycles at 12 entries | 1,027 cycles | bench, `FIGURE update_cycles` |
 | LLR rate | one X/Y pair per 16 cycles | 16 cycles | bench, `FIGURE llr_interval_cycles` |
 | carrier offset | tracked range stated | +-25 kHz; the model locks by the second bank at 0, +-22.4 and +-25 kHz, eight channel draws, both modulations | model tests |
@@ -107,7 +110,8 @@ Closed:
   cells, and built by the flow: 64 groups of 16 RVT cells with a scan register each,
   created in the floorplan, placed and fixed after global placement, held through every
   repair (runs r19, r20 and r22). The starting utilization counts them (53.8% in run r22)
-  and the script fails on a floorplan without them. The spare-cell list is a checked view.
+  and the script fails on a floorplan without them. The spare-cell list is a checked view,
+  and the metal-only trial passes on the release database (run r23).
 * Hand-off views by `make views`. Each corner and mode has a late timing model for setup and
   an early one for hold, both equal to the block's own port timing within 0.01 ps at its port
   loads. `make check-views` checks every view against its database, the models one-sided
@@ -116,9 +120,12 @@ Closed:
 
 Open for release 1.2 (spare cells):
 
-* The metal-only trial (`make trial`, `make trial-fault`) on release 1.2's database: the
-  moved-cell variant fails the frozen check as it must (run r21), but no trial has yet
-  passed timing; see run records r21 and r22.
+* The metal-only trial needs about 30 GB in its incremental detailed route and can stop on
+  a pin without an access point (DRT-1231) of an untouched net; `make trial` then starts a
+  new session with that net's wires destroyed too (one such stop in run r23). Only group 06
+  was tried.
+* Setup has 6.9 ps and hold at FF 2.8 ps in release 1.2; a metal-only change has little
+  room, and the trial's script keeps to nets with at least 150 ps of setup slack.
 
 Open and known weaknesses of release 1.2, none of them a sign-off miss:
 
