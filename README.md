@@ -18,10 +18,11 @@ purple, ring brown), the 64 spare-cell groups framed in black, other cells and f
 clone with an empty build folder, in one go (2 h 41 min at 8 threads). It gave
 `SIGNOFF PASS` for `lichen_eq`, the project's own scripts (5 of 5) and view checks (14 of
 14) passed on the same database, `signoff run --release` on that build passed (28 checks),
-and `signoff lock` passes in the project. Release 1.2 is the commit that records run r22; it
-differs from commit 2377117 only in documents and in the spare-cell trial (its script and
-its make recipe), which `make signoff` does not run. The figures below come from run r22 unless a row names another
-source (run record *r22: release 1.2 from an empty build folder*).
+`make check-views-faults` caught 20 of 20 damaged views, and `signoff lock` passes in the
+project. Release 1.2 is the commit that records runs r22 and r23; it differs from commit
+2377117 only in documents and in the spare-cell trial (its script and its make recipe),
+which `make signoff` does not run. The figures below come from run r22 unless a row names
+another source (run record *r22: release 1.2 from an empty build folder*).
 
 Release 1.2 adds 64 groups of spare cells (16 RVT cells each, a scan register among them)
 for metal-only changes, without changing what the block does: the synthesized netlist is
