@@ -147,7 +147,10 @@ engine holds it, and ``num_regs`` is the constant ``NumRegs``. The other fields 
 writer, the sequencer and the frame registers, except bits 26:19, which are reserved and
 tied to zero outside the snapshot register. A free-running 8-bit counter, cleared by the
 core reset, takes a snapshot in the first cycle after the reset and every 256 cycles after
-that, whether or not anything changed.
+that, whether or not anything changed. The engine loads ``eng_cycles`` at the edge that
+raises ``eng_done``, a cycle before the count follows, so the snapshot takes
+``updates_done`` plus ``eng_done``. A snapshot in the ``eng_done`` cycle then holds the update
+and its length together.
 
 Crossings
 ~~~~~~~~~
@@ -286,6 +289,8 @@ stall       a burst up to 62 pairs early that overruns and recovers, a stall, a 
 pilots      one period without markers (missed) and one refused for a busy engine
 resets      core reset with the sample gate closed, a core reset swept over a ring
             update, ring resets after one to four writes, both resets together
+snapshot    an update that ends in a snapshot cycle, read through the ring before the
+            next snapshot
 =========== ===========================================================================
 
 The run script repeats the scenarios with four-state values under Icarus when Icarus can

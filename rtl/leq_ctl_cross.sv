@@ -67,9 +67,11 @@ module leq_ctl_cross (
     end
   end
 
+  // The engine loads eng_cycles at the edge that raises eng_done, a cycle before the count
+  // follows, so a snapshot in the eng_done cycle counts that update itself.
   always_ff @(posedge clk) begin
     if (~core_rst & (status_count == 8'd0)) begin
-      snapshot <= {eng_cycles, pairs_missed, updates_done, underrun, overrun, aligned};
+      snapshot <= {eng_cycles, pairs_missed, updates_done + 8'(eng_done), underrun, overrun, aligned};
     end
   end
 

@@ -10,7 +10,7 @@ sources="rtl/leq_pkg.sv rtl/leq_icg.sv rtl/leq_sync.sv rtl/leq_reset_sync.sv rtl
   rtl/leq_ring.sv models/fakeregfile_64x64.v
   $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
   tb/unit/ctl/tb_ctl.sv"
-scenarios="nominal jitter stall pilots resets"
+scenarios="${SCENARIOS:-nominal jitter stall pilots resets snapshot}"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   --Mdir $out --top-module tb_ctl -Irtl $sources > $out/build.log

@@ -99,6 +99,7 @@ module tb_ctl;
   int engine_done_cycles = 1500;
   int engine_timer;
   logic engine_active;
+  bit engine_done_on_snapshot = 0;   // hold the end until eng_done falls in a snapshot cycle
 
   always @(posedge clk) begin
     if (core_rst !== 1'b0) begin
@@ -117,7 +118,8 @@ module tb_ctl;
         if (engine_timer == engine_busy_cycles) begin
           eng_pass1_busy <= 1'b0;
         end
-        if (engine_timer == engine_done_cycles) begin
+        if (engine_timer >= engine_done_cycles
+            && (!engine_done_on_snapshot || u_ctl.u_cross.status_count == 8'd255)) begin
           eng_done <= 1'b1;
           eng_cycles <= 13'(engine_done_cycles);
           engine_active <= 1'b0;
@@ -572,6 +574,36 @@ module tb_ctl;
     check_status("end");
   endtask
 
+  // The first update ends in the cycle in which the status counter takes a snapshot. The ring
+  // reads that snapshot before the next one, and it must be one instant: no update with no
+  // length, or one update with its length.
+  task automatic run_snapshot();
+    status_t value;
+    engine_done_on_snapshot = 1;
+    build_stream(3, 0, -1, 0);
+    start_all();
+    fork
+      feed(0, pair_total);
+      begin
+        @(posedge clk iff eng_done === 1'b1);
+        checks = checks + 1;
+        if (u_ctl.u_cross.status_count !== 8'd0) begin
+          fail("eng_done missed the snapshot cycle");
+        end
+        wait_core(100);
+        ring_read(value);
+        if (!((value.updates_done == 8'd0 && value.update_cycles == 13'd0)
+              || (value.updates_done == 8'd1 && value.update_cycles == 13'(engine_done_cycles)))) begin
+          fail($sformatf("snapshot at eng_done: updates %0d with cycles %0d", value.updates_done,
+                         value.update_cycles));
+        end else begin
+          $display("snapshot at eng_done: updates %0d cycles %0d", value.updates_done, value.update_cycles);
+        end
+      end
+    join
+    check_status("end");
+  endtask
+
   task automatic run_jitter();
     build_stream(4, 20, -1, 1);
     start_all();
@@ -715,6 +747,8 @@ module tb_ctl;
       run_pilots();
     end else if (scenario == "resets") begin
       run_resets();
+    end else if (scenario == "snapshot") begin
+      run_snapshot();
     end else begin
       fail({"unknown scenario ", scenario});
     end
