@@ -89,6 +89,7 @@
       "+test=align",
       "+test=missed_pilot",
       "+test=reset_sweep",
+      "+test=signal_loss",
       "+test=phasor_reset"
     ]
   },

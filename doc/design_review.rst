@@ -170,9 +170,9 @@ RTL yet, since the cases are regenerated from the RTL that implements the change
    * - C2
      - must
      - With a lost or zero input the correlation sum is 0, the CORDIC gives a gamma near 100 degrees and alpha jumps.
-     - The CORDIC's final x is compared with 1024, 14 dB below the weakest sum at -6 dB. Below it the pair starts a new frame as after a reset (gamma 0, no alpha, unsmoothed write, ``loop_freq_valid`` 0). Keeping the old reference instead would let a long loss shrink the estimate until no later pair correlates.
-     - Engine-level test of a lost input in ``test_acquisition.py``, seen to fail with the threshold at 0; ``test_reference_check_at_minus_6_db``
-     - model
+     - The CORDIC's final x is compared with 1024, 14 dB below the weakest sum at -6 dB. Below it the pair starts a new frame as after a reset (gamma 0, no alpha, unsmoothed write). The loops keep their own frequency (``loop_freq_valid`` 0) if the previous pair passed, and restart from a valid zero if it failed too, as at the first pair after a lost input returns, since they ran on empty symbols through the loss. Keeping the old reference instead would let a long loss shrink the estimate until no later pair correlates.
+     - Engine-level test of a lost input in ``test_acquisition.py``, seen to fail with the threshold at 0; ``test_reference_check_at_minus_6_db``; ``signal_loss`` (one pilot period of zero input at -15 kHz, first bank after the return bit-exact, 179 errors with the frequency handed over invalid); engine unit bench updates 6 and 12 (second failed check in a row)
+     - covered
    * - C3
      - should
      - A noise load of 1024 shrinks the symbols to 0.941 and leaves little margin at -6 dB input.

@@ -301,9 +301,13 @@ reset sets gamma to zero, which fixes the frame.
 The measurement is only meaningful while the two estimates correlate. The engine compares
 the magnitude of the sum, which its vectoring CORDIC gives as a by-product, with a fixed
 threshold 14 dB below the weakest sum seen at -6 dB input. Below it, as with a lost or zero
-input, the pair starts a new frame exactly as the first pair after a reset does: gamma is
-zero, no alpha is measured, and the new estimate is written unsmoothed. The threshold and
-the first-update flag are defined in *Engine arithmetic*, *Channel estimate*.
+input, the pair starts a new frame as the first pair after a reset does: gamma is zero, no
+alpha is measured, and the new estimate is written unsmoothed. The demap loops keep their
+own frequency term if the previous pair passed the check, because the signal is then taken
+to be present. If it failed too, as at the first pair after a lost input returns, the loops
+restart from zero frequency exactly as after a reset. The threshold and the first-update
+flag are defined in *Engine arithmetic*, *Channel estimate*, and the hand-over in *Loop
+hand-over*.
 
 When the previous period's pair was accepted as well (``eng_chain``), the stored estimate is
 one period (256 symbols) old, and alpha = gamma - gamma_prev, a signed 16-bit angle, is
@@ -558,8 +562,9 @@ eng_cycles        eng, ctl     13      length of the last completed update
 loop_reference    eng, dmp     16      gamma of the last update (0 if its reference failed the check),
                                        2^-16 turn, held until the next one
 loop_frequency    eng, dmp     16      alpha of the last update, signed, 2^-8 of 2^-16 turn per symbol
-loop_freq_valid   eng, dmp     1       loop_frequency holds a measured (or, first update, zero) value;
-                                       0 after a missed pair or a failed reference check
+loop_freq_valid   eng, dmp     1       loop_frequency holds a measured value, or zero after two failed
+                                       reference checks in a row (the first update among them);
+                                       0 after a missed pair or a single failed check
 dmp_start         ctl, dmp     1       frame-time pulse at frame_cycle 80: the demap starts window
                                        dmp_window (two windows behind the frame's)
 dmp_window        ctl, dmp     4       window index mod 16 of the window the demap starts

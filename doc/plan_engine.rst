@@ -71,7 +71,8 @@ engine starts a new frame at this pair, as after a core reset. gamma is 0, alpha
 loaded, and pass 1b writes the rotated new estimate unsmoothed. The next accepted pair in
 the following period measures alpha against this frame again. With zero input the stored
 estimate becomes zero, every coefficient of the bank is then zero, and the engine
-recovers at the first pair after the input returns. A noise-only input at the nominal
+recovers at the first pair after the input returns. That pair fails the check against the
+zero estimate, and the loops restart from zero frequency (see *Loop hand-over*). A noise-only input at the nominal
 level still passes the check and gives a random gamma.
 
 The first update after a core reset is marked by a flag ``first``, set by ``core_rst`` and
@@ -132,15 +133,22 @@ register           bits  value
 ================== ===== ======================================================================
 loop_reference     16    gamma (0 if the reference is not valid)
 loop_frequency     16    alpha if this update loaded it, otherwise 0
-loop_freq_valid    1     1 if this update loaded alpha or ``first`` is set
+loop_freq_valid    1     1 if this update loaded alpha, or failed the check after a failed one
 ================== ===== ======================================================================
 
-All three are cleared by ``core_rst``. The first update after a reset therefore hands over
-gamma = 0 and a valid frequency of 0, which restarts the loops from zero at the first bank.
-An update after a missed pair hands over gamma with an invalid frequency, and the loops
-keep their own frequency term. An update whose reference fails the check hands over 0
-with an invalid frequency. Its estimate starts a frame at this pair, so the restart phase
-is what the loops' own frequency term builds up over the 168 symbols to the switch.
+All three are cleared by ``core_rst``. An update after a missed pair hands over gamma with
+an invalid frequency, and the loops keep their own frequency term. An update whose
+reference fails the check hands over gamma = 0. Its estimate starts a frame at this pair.
+
+Whether the loops keep their own frequency term at a failed check depends on the update
+before it. After an update that passed, the signal is taken to be present and the loops
+still tracking, so the frequency is handed over invalid and the restart phase is what the
+loops' own term builds up over the 168 symbols to the switch. After an update that failed
+too, the stored estimate held no signal, and the loops have been deciding on empty symbols
+whose errors run their frequency term away. The update then hands over a valid frequency
+of 0, and the loops restart from zero as at the first bank after a reset. A register set at
+each update to the result of its check, and cleared by ``core_rst``, holds this state, so
+the first update after a reset, whose sum is zero, falls under the same rule.
 
 After a missed pair the loops restart from their own f even when alpha could be measured
 over two periods as r(gamma - gamma_prev, 1). A count of the periods since the last
@@ -437,7 +445,7 @@ eng_cycles         out   13     length of the last update, saturating at 8191
 loop_reference     out   16     gamma of the last update, 2^-16 turn
 loop_frequency     out   16     alpha of the last update, signed, 2^-24 turn per symbol
 loop_freq_valid    out   1      loop_frequency is to be used by the demap at the switch; 0 also
-                                when the reference failed its check
+                                when the reference failed its check after one that passed
 ================== ===== ====== ==============================================================
 
 The engine's flops run on a clock gated by ``leq_icg`` whose enable is an update in

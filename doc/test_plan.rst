@@ -135,6 +135,10 @@ reset_sweep   every reset at its minimum length, in every cycle of a   85,310  3
               configuration transfer and of a status transfer; then
               ``underrun`` set by a pause and read back after a ring
               reset alone
+signal_loss   16APSK at -15 kHz with default registers; one pilot     31,204  1,232 1
+              period of zero samples, marker kept, after four
+              periods of tracking; the first bank after the return
+              decodes
 phasor_reset  32APSK, smoothing shift 2; core reset of 44 cycles in    18,916  528   1
               the phasor's window b run of the first update that
               measures alpha; the next two updates checked through
@@ -144,9 +148,9 @@ align_offsets core resets ending at 32 offsets of the pilot period,    223,972 4
               set
 ============= ======================================================== ======= ===== ======
 
-The twelve cases of the default set run 293,946 core cycles in all, align_offsets another
+The thirteen cases of the default set run 325,150 core cycles in all, align_offsets another
 223,972. In sign-off's run ``--only design,bench,coverage,mutants`` on commit caae705 the
-twelve took 1.76 s of simulation together (the bench item 28 s with its build), missed_pilot
+twelve cases then in the set took 1.76 s of simulation together (the bench item 28 s with its build), missed_pilot
 0.54 s and phasor_reset 0.11 s of it. align_offsets, run with the build command of
 *Lichen-EQ testbench*, took 0.78 s.
 
@@ -227,8 +231,8 @@ missed_pilot 9,968       10,163         not reached         10,174 (cycle 204)  
 Cycles are counted from the first clk edge after the initial reset, as in the bench's error
 lines. A run flag of the phasor that the reset failed to clear would not show at the ports, as
 *Faults the ports cannot show* explains. phasor_reset does catch a reset that leaves alpha or
-``alpha_known`` of the angle unit set, and it is the only case of the twelve that does (table
-below).
+``alpha_known`` of the angle unit set, and it was the only one of the twelve cases run for the
+table below that does.
 
 Resets in every cycle of a transfer
 -----------------------------------

@@ -32,6 +32,7 @@ RUN_OUT = 900
 PHASOR_RESET_DELAY = 206       # update start to the reset reaching the core, in the phasor's run of window a
 RESET_MISSES = 14              # missed windows a after the reset
 PHASOR_B_RESET_DELAY = 222     # update start to the reset reaching the core, in the phasor's run of window b
+LOST_PERIOD = 4                # pilot period of zero samples in signal_loss
 PORT_DELAY = 35                # frame-time cycles from a symbol's output-RAM read to llr_valid
 
 # LEVELS
@@ -101,6 +102,7 @@ class Case:
         self.plan = None
         self.model = None
         self.notes = []
+        self.reported_windows = []
 
     # STIMULUS
     def make_stream(self, pairs, phase=stimulus.PERIOD_PAIRS - LEAD_PAIRS, blank_periods=()):
@@ -514,6 +516,29 @@ def phasor_reset():
     return case
 
 
+def signal_loss():
+    # One whole pilot period of zero samples, with the marker kept on its pilot block, after
+    # four periods of tracking at -15 kHz. Both pairs of the loss and of the return fail the
+    # reference check, and the first bank after the return must decode as after a reset.
+    case = Case("signal_loss", 27, 16)
+    windows = top.WINDOWS_PER_PERIOD
+    case.reported_windows = [(windows * (LOST_PERIOD - 1) + 12, windows * LOST_PERIOD - 1, "before the loss"),
+                             (windows * (LOST_PERIOD + 1) + 12, windows * (LOST_PERIOD + 1) + 22,
+                              "first bank after the return"),
+                             (windows * (LOST_PERIOD + 2) + 12, None, "second bank after the return")]
+    period = stimulus.PERIOD_PAIRS
+    pairs = LEAD_PAIRS + aligned_pairs(top.WINDOWS_PER_PERIOD * 7 + 1)
+    channel = stimulus.Channel(case.rng, spread=0.02, phase=case.rng.uniform(-np.pi, np.pi), frequency=-15e3,
+                               noise_rms=0.7)
+    case.stream = stimulus.Stream(pairs, case.order, channel, case.rng, phase=period - LEAD_PAIRS)
+    lost = LEAD_PAIRS + LOST_PERIOD * period
+    case.stream.samples[:, :, lost:lost + period] = 0
+    case.words = case.stream.words()
+    case.cycles = stimulus.nominal_cycles(pairs, timeline.START_CYCLE + FIRST_GAP)
+    case.read_status(case.cycles[-1] + 600, "end")
+    return case
+
+
 def first_send_after(case, cycle):
     # clk edge that first samples the next ring send after `cycle`
     plan = timeline.Timeline(case.cycles, case.events, cycle + 3000)
@@ -636,6 +661,7 @@ CASES = {
     "phasor_reset": phasor_reset,
     "reset_sweep": reset_sweep,
     "align_offsets": align_offsets,
+    "signal_loss": signal_loss,
 }
 
 
@@ -660,11 +686,13 @@ def main(argv=None):
               f"{case.cycles_to_run()} cycles")
         for note in case.notes:
             print(f"  {note}")
+        reported = list(case.reported_windows)
         if case.flags & 1:
-            for first, last in ((12, 27), (28, 43), (44, None)):
-                errors, total = symbol_errors(case, first, last)
-                label = f"windows {first} to {last}" if last is not None else f"windows {first} on"
-                print(f"  symbol errors, {label}: {errors} of {total}")
+            reported += [(12, 27, ""), (28, 43, ""), (44, None, "")]
+        for first, last, label in reported:
+            errors, total = symbol_errors(case, first, last)
+            span = f"windows {first} to {last}" if last is not None else f"windows {first} on"
+            print(f"  symbol errors, {span}{', ' + label if label else ''}: {errors} of {total}")
 
 
 if __name__ == "__main__":

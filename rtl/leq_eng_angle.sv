@@ -129,9 +129,12 @@ module leq_eng_angle (
   // REFERENCE AND FREQUENCY
   // The reference register is both gamma_prev and the hand-over reference. A final x below
   // 1024 starts a new frame at this pair with gamma = 0, and so does the first update after a
-  // reset, whose sum is zero. x is never negative.
+  // reset, whose sum is zero. x is never negative. A failed check right after another one (or
+  // after a reset) means the stored estimate held no signal and the loops ran on empty
+  // symbols, so the hand-over restarts them from a frequency of zero.
   logic [15:0] z_rounded;
   logic        reference_valid;
+  logic        passed_before;    // the previous update passed its check
   logic [15:0] gamma;
   logic [15:0] advance;
   logic        loads_alpha;
@@ -152,15 +155,17 @@ module leq_eng_angle (
       smooth_bypass <= 1'b1;
       loop_frequency <= '0;
       loop_freq_valid <= 1'b0;
+      passed_before <= 1'b0;
     end else if (finish) begin
       loop_reference <= gamma;
+      passed_before <= reference_valid;
       if (loads_alpha) begin
         alpha <= advance;
       end
       alpha_known <= alpha_known || loads_alpha;
       smooth_bypass <= !(reference_valid && alpha_known);
       loop_frequency <= loads_alpha ? advance : 16'd0;
-      loop_freq_valid <= loads_alpha || first_update;
+      loop_freq_valid <= loads_alpha || !(reference_valid || passed_before);
     end
   end
 

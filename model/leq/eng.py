@@ -213,6 +213,7 @@ class Engine:
         self.reference = 0
         self.frequency = 0
         self.frequency_known = False
+        self.passed_before = False
 
     def removal(self, index, a_x, a_y, b_x, b_y):
         sign_x = self.signs["x"][index]
@@ -248,7 +249,11 @@ class Engine:
         loads = locked and chained
         if loads:
             self.frequency = to_signed(reference - self.reference, ANGLE_BITS)
-        handover = Handover(reference, self.frequency if loads else 0, loads or first)
+        # A second failed check in a row (or the first update) finds an estimate without
+        # signal, and the loops, which ran on empty symbols, restart from zero frequency.
+        restart = not (locked or self.passed_before)
+        handover = Handover(reference, self.frequency if loads else 0, loads or restart)
+        self.passed_before = locked
         smoothed = locked and self.frequency_known
         self.frequency_known = self.frequency_known or loads
         self.reference = reference

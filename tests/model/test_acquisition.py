@@ -114,14 +114,17 @@ class ReferenceCheckTest(unittest.TestCase):
         self.assertTrue(second.frequency_valid)
         self.assertLessEqual(abs(second.frequency - round(advance * 65536)), 4)
 
-        # zero input: no reference, no frequency, and the estimate restarts from the lost pair
+        # zero input: no reference, the loops keep their own frequency, and the estimate
+        # restarts from the lost pair
         lost = engine.update(*pilot_pair(0.0, 0.0), True, 288, 2)[1]
         self.assertEqual((lost.reference, lost.frequency, lost.frequency_valid), (0, 0, False))
         self.assertEqual(engine.estimate[1], ((0, 0),) * 4)
 
-        # the input returns: the first pair starts a new frame, the next one measures alpha again
+        # The input returns. Its first pair fails against the zero estimate, a second failure
+        # in a row, so the loops restart from zero frequency as after a reset. The next pair
+        # measures alpha again.
         back = engine.update(*pilot_pair(1.0, 3 * advance), True, 288, 2)[1]
-        self.assertEqual((back.reference, back.frequency_valid), (0, False))
+        self.assertEqual((back.reference, back.frequency, back.frequency_valid), (0, 0, True))
         again = engine.update(*pilot_pair(1.0, 4 * advance), True, 288, 2)[1]
         self.assertTrue(again.frequency_valid)
         self.assertLessEqual(abs(again.frequency - round(advance * 65536)), 4)

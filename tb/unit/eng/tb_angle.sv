@@ -94,10 +94,13 @@ module tb_angle;
   // SEQUENCE
   initial begin
     logic [15:0] previous;
+    logic        passed_before;
+    logic        frequency_valid;
 
     repeat (4) @(negedge clk);
     core_rst = 1'b0;
     previous = '0;
+    passed_before = 1'b0;
 
     for (int index = 0; index < Sums; index++) begin
       logic [67:0] entry;
@@ -118,16 +121,19 @@ module tb_angle;
       @(negedge clk);
       start = 1'b0;
       repeat (18) @(negedge clk);
+      // a failed check after a failed one hands over a valid zero
       frequency = entry[64] ? entry[63:48] - previous : 16'd0;
-      if (loop_reference != entry[63:48] || loop_freq_valid != entry[64] || loop_frequency != frequency) begin
+      frequency_valid = entry[64] || !passed_before;
+      if (loop_reference != entry[63:48] || loop_freq_valid != frequency_valid || loop_frequency != frequency) begin
         if (errors < 10) begin
           $display("sum %0d: reference %0d valid %0d frequency %0d, expected %0d %0d %0d", index,
-                   loop_reference, loop_freq_valid, $signed(loop_frequency), entry[63:48], entry[64],
+                   loop_reference, loop_freq_valid, $signed(loop_frequency), entry[63:48], frequency_valid,
                    $signed(frequency));
         end
         errors++;
       end
       previous = entry[63:48];
+      passed_before = entry[64];
     end
 
     for (int phase = 0; phase < 65536; phase += 2) begin
