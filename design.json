@@ -90,6 +90,7 @@
       "+test=missed_pilot",
       "+test=reset_sweep",
       "+test=signal_loss",
+      "+test=mixed_channel",
       "+test=phasor_reset"
     ]
   },

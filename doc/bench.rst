@@ -24,7 +24,7 @@ Warnings are not fatal because the cell models raise many (unsupported specify b
 the RTL files carry no timescale while the bench and the cell models do, and the wildcard
 names ``leq_pkg.sv`` a second time.
 
-Sign-off runs the thirteen cases of the default set, one run each, with phasor_reset as the last.
+Sign-off runs the fourteen cases of the default set, one run each, with phasor_reset as the last.
 *Lichen-EQ test plan*, *Cases*, lists what each one covers. phasor_reset asks nothing new of
 the bench. Its core reset is an ordinary event that the model places inside the phasor's run
 of an update, and the effect of that reset on the next updates is judged through their LLRs

@@ -139,6 +139,9 @@ signal_loss   16APSK at -15 kHz with default registers; one pilot     31,204  1,
               period of zero samples, marker kept, after four
               periods of tracking; the first bank after the return
               decodes
+mixed_channel 16APSK, 45-degree polarization mixing, column power     14,820  528   1
+              -8.4 dB, noise load 1774: the exponent's Gram bound
+              takes one from e in 56 of 99 bin updates
 phasor_reset  32APSK, smoothing shift 2; core reset of 44 cycles in    18,916  528   1
               the phasor's window b run of the first update that
               measures alpha; the next two updates checked through
@@ -148,7 +151,7 @@ align_offsets core resets ending at 32 offsets of the pilot period,    223,972 4
               set
 ============= ======================================================== ======= ===== ======
 
-The thirteen cases of the default set run 325,150 core cycles in all, align_offsets another
+The fourteen cases of the default set run 339,970 core cycles in all, align_offsets another
 223,972. In sign-off's run ``--only design,bench,coverage,mutants`` on commit caae705 the
 twelve cases then in the set took 1.76 s of simulation together (the bench item 28 s with its build), missed_pilot
 0.54 s and phasor_reset 0.11 s of it. align_offsets, run with the build command of

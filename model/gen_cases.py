@@ -32,6 +32,8 @@ RUN_OUT = 900
 PHASOR_RESET_DELAY = 206       # update start to the reset reaching the core, in the phasor's run of window a
 RESET_MISSES = 14              # missed windows a after the reset
 PHASOR_B_RESET_DELAY = 222     # update start to the reset reaching the core, in the phasor's run of window b
+MIXED_LEVEL = 0.38             # channel amplitude in mixed_channel
+MIXED_NOISE_LOAD = 1774
 LOST_PERIOD = 4                # pilot period of zero samples in signal_loss
 PORT_DELAY = 35                # frame-time cycles from a symbol's output-RAM read to llr_valid
 
@@ -539,6 +541,34 @@ def signal_loss():
     return case
 
 
+def mixed_channel():
+    # 45-degree polarization mixing with the column power at -8.4 dB and a noise load of 1774,
+    # so that the load term is large and both entries of each column are: in about half of
+    # the bins the exponent's Gram bound takes one from e.
+    case = Case("mixed_channel", 29, 16)
+    level = MIXED_LEVEL
+    pairs = LEAD_PAIRS + aligned_pairs(3 * top.WINDOWS_PER_PERIOD + 1)
+    channel = stimulus.Channel(case.rng, spread=0.02, phase=case.rng.uniform(-np.pi, np.pi), frequency=CARRIER_OFFSET,
+                               noise_rms=0.7)
+    angle = np.pi / 4
+    rotation = np.array([[np.cos(angle), -np.sin(angle)], [np.sin(angle), np.cos(angle)]])
+    channel.taps[0] = rotation * np.exp(1j * case.rng.uniform(-np.pi, np.pi, size=(2, 1)))
+    for delay in channel.taps:
+        channel.taps[delay] = channel.taps[delay] * level
+    case.stream = stimulus.Stream(pairs, case.order, channel, case.rng, phase=stimulus.PERIOD_PAIRS - LEAD_PAIRS)
+    case.words = case.stream.words()
+    case.cycles = stimulus.nominal_cycles(pairs, timeline.START_CYCLE + FIRST_GAP)
+
+    # ring radii for the level's gain under this load
+    power = (level * ENGINE_UNIT) ** 2
+    radii = stimulus.ring_radii(16, 8 * power / (power + (MIXED_NOISE_LOAD << 8)))
+    cfg = dict(tuned_cfg(16, noise_load=MIXED_NOISE_LOAD), radius1=radii[0], radius2=radii[1])
+    case.write(cfg, case.cycles[0] + 40, "45-degree mixing, noise load 1774")
+    case.reported_windows = [(top.ACTIVATE_WINDOW, None, "")]
+    case.read_status(case.cycles[-1] + 600, "end")
+    return case
+
+
 def first_send_after(case, cycle):
     # clk edge that first samples the next ring send after `cycle`
     plan = timeline.Timeline(case.cycles, case.events, cycle + 3000)
@@ -662,6 +692,7 @@ CASES = {
     "reset_sweep": reset_sweep,
     "align_offsets": align_offsets,
     "signal_loss": signal_loss,
+    "mixed_channel": mixed_channel,
 }
 
 

@@ -29,6 +29,7 @@ module leq_eng #(
 );
 
   localparam int AddrBits = $clog2(NumRegs);
+  localparam int Carriers = 33;
 
   initial begin
     assert (NumRegs >= 12 && NumRegs <= 24);
@@ -229,8 +230,19 @@ module leq_eng #(
   logic [143:0] estimate_word;
   logic [4:0]   noise_length;
   logic [3:0]   noise_limit;      // e_max + 1
+  logic [4:0]   spread_length;
   logic [4:0]   leading_zeros;
   logic [3:0]   exponent_code;
+  logic         spread_limited;   // the largest part sets e
+  logic [12:0]  part_bound [8];   // (top six bits below the spread's length + 1)^2
+  logic [14:0]  column_bound [2];
+  logic [28:0]  load_bound;       // n 4^(e + 1)
+  logic [29:0]  column_total [2];
+  logic         exponent_reduced;
+  logic         reduced_write;
+  logic [5:0]   reduced_bin;
+  logic         reduced_value;
+  logic         reduced_flags [Carriers];
 
   always_comb begin
     spread = '0;
@@ -251,10 +263,53 @@ module leq_eng #(
     noise_limit <= (noise_length <= 5'd9) ? 4'd9 : 4'((5'd27 - noise_length) >> 1);
   end
 
-  assign leading_zeros = 5'd17 - bit_length(spread_held);
-  assign exponent_code = (leading_zeros < {1'b0, noise_limit}) ? leading_zeros[3:0] : noise_limit;
+  assign spread_length = bit_length(spread_held);
+  assign leading_zeros = 5'd17 - spread_length;
+  assign spread_limited = (leading_zeros <= {1'b0, noise_limit});
+  assign exponent_code = spread_limited ? leading_zeros[3:0] : noise_limit;
+
+  // GRAM BOUND
+  // A bin whose largest part sets e can reach 2^17 in a Gram diagonal when both entries of a
+  // column are large. Each part's top six bits below bit L, plus one, bound its magnitude, so
+  // 8 S + n 2^(2e - 9) bounds the diagonal in Gram units for the column sum S of their squares.
+  // With L of 8 or more whenever the largest part sets e, the shift stays within 2 to 11.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic [17:0] part;
+      logic [16:0] magnitude;
+      logic [6:0]  top;
+      part = estimate_word[18*p +: 18];
+      magnitude = part[16:0] ^ {17{part[17]}};
+      top = {1'b0, 6'(magnitude >> (spread_length - 5'd6))} + 7'd1;
+      part_bound[p] = 13'(top * top);
+    end
+  end
+
+  // H11 and H21 form the first column, H12 and H22 the second
+  assign column_bound[0] = 15'(part_bound[0]) + 15'(part_bound[1]) + 15'(part_bound[4]) + 15'(part_bound[5]);
+  assign column_bound[1] = 15'(part_bound[2]) + 15'(part_bound[3]) + 15'(part_bound[6]) + 15'(part_bound[7]);
+  assign load_bound = 29'(noise_load) << {leading_zeros, 1'b0};
+  assign column_total[0] = {1'b0, column_bound[0], 14'd0} + 30'(load_bound) + 30'd1024;
+  assign column_total[1] = {1'b0, column_bound[1], 14'd0} + 30'(load_bound) + 30'd1024;
+  assign exponent_reduced = spread_limited && (column_total[0][29:28] != 2'd0 || column_total[1][29:28] != 2'd0);
 
   assign estimate_write_data = {108'd0, exponent_code, estimate_word};
+
+  // REDUCED EXPONENTS
+  // The reduction is kept in flops by carrier, written a cycle after the estimate, which
+  // gives the bound a cycle of its own. Pass 2 reads it by the bin of each issue.
+  function automatic logic [5:0] carrier_of(input logic [5:0] bin);
+    return bin[5] ? bin - 6'd31 : bin;
+  endfunction
+
+  always_ff @(posedge gated_clk) begin
+    reduced_write <= estimate_write;
+    reduced_bin <= estimate_addr;
+    reduced_value <= exponent_reduced;
+    if (reduced_write) begin
+      reduced_flags[carrier_of(reduced_bin)] <= reduced_value;
+    end
+  end
 
   // REGISTER FILE
   logic [1:0]          write1_en;
@@ -323,6 +378,7 @@ module leq_eng #(
     .issue_shift          (mul_shift),
     .issue_half           (mul_half),
     .issue_exponent       (estimate_read_data[147:144]),
+    .issue_reduced        (reduced_flags[carrier_of(mul_bin)]),
     .det_exponent         (estimate_word[59:54]),
     .issue_det            (mul_det),
     .issue_write_en       (mul_write_en),

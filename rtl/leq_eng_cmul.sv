@@ -14,7 +14,8 @@ module leq_eng_cmul #(
   input  logic                issue_load,
   input  logic [1:0]          issue_shift,
   input  logic                issue_half,
-  input  logic [3:0]          issue_exponent,    // e + 1 of the bin
+  input  logic [3:0]          issue_exponent,    // e + 1 of the bin before its reduction
+  input  logic                issue_reduced,     // e is one less
   input  logic [5:0]          det_exponent,      // already registered, a cycle after issue
   input  logic                issue_det,
   input  logic [1:0]          issue_write_en,
@@ -84,6 +85,7 @@ module leq_eng_cmul #(
   logic [1:0]  shift_mode;
   logic        half;
   logic [3:0]  exponent;
+  logic        reduced;
 
   // OPERAND ROUTING
   // The factors of the four products are routed before the operand registers, to keep the
@@ -122,6 +124,7 @@ module leq_eng_cmul #(
     shift_mode <= issue_shift;
     half <= issue_half;
     exponent <= issue_exponent;
+    reduced <= issue_reduced;
     form0 <= issue_form;
     accumulate[0] <= issue_accumulate;
     load[0] <= issue_load;
@@ -149,8 +152,9 @@ module leq_eng_cmul #(
   logic signed [6:0]  out_shift;
   logic        [5:0]  shift;
 
-  assign gram_shift = 6'd19 - {1'b0, exponent, 1'b0};
-  assign out_shift = $signed({1'b0, det_exponent}) - 7'sd5 - $signed({2'b00, exponent, 1'b0});
+  assign gram_shift = 6'd19 - {1'b0, exponent, 1'b0} + {4'd0, reduced, 1'b0};
+  assign out_shift = $signed({1'b0, det_exponent}) - 7'sd5 - $signed({2'b00, exponent, 1'b0})
+                   + $signed({5'd0, reduced, 1'b0});
 
   always_comb begin
     case (shift_mode)

@@ -8,6 +8,7 @@ from leq.pilots import pilot_signs
 BINS = 64
 WORD_BITS = 18
 COEF_BITS = 16
+BOUND_BITS = 6                 # top bits of each part in the Gram bound of the exponent
 HALF_BINS = (16, 48)
 CARRIER_BINS = tuple(range(0, 17)) + tuple(range(48, 64))
 ALIAS = 32                     # bin k and bin k ^ 32 meet at the symbol instants
@@ -88,13 +89,33 @@ def noise_exponent(noise_load):
     return min(8, (25 - noise_load.bit_length()) >> 1)
 
 
+def column_bound_exceeded(h, length, noise_load, exponent):
+    """A column's power and the load may reach 2^17 - 1/2 in Gram units at this exponent."""
+    load = noise_load << (2 * exponent + 2)
+    for column in ((h[0], h[2]), (h[1], h[3])):
+        total = 0
+        for value in column:
+            for part in value:
+                magnitude = part if part >= 0 else ~part
+                total += ((magnitude >> (length - BOUND_BITS)) + 1) ** 2
+        if (total << 14) + load + (1 << 10) >= 1 << 28:
+            return True
+    return False
+
+
 def estimate_exponent(h, noise_load):
-    """Normalizing exponent e of one bin, -1 to 8."""
+    """Normalizing exponent e of one bin, -2 to 8."""
     spread = 0
     for value in h:
         for part in value:
             spread |= part if part >= 0 else ~part
-    return min(16 - spread.bit_length(), noise_exponent(noise_load))
+    length = spread.bit_length()
+    exponent = min(16 - length, noise_exponent(noise_load))
+
+    # Only a bin whose largest part sets the exponent can reach the top of a Gram word.
+    if exponent == 16 - length and column_bound_exceeded(h, length, noise_load, exponent):
+        exponent -= 1
+    return exponent
 
 
 def cmul(a, b):

@@ -32,6 +32,9 @@ UPDATES = (
     dict(gain=0.002, noise=1.0, noise_load=500, smooth=3, chain=True, reset=False, step=0.05, spread=0.010),
     dict(gain=2.0, noise=1.0, noise_load=1024, smooth=2, chain=True, reset=False, step=0.05, spread=0.010),
     dict(gain=2.0, noise=1.0, noise_load=2000, smooth=5, chain=True, reset=False, step=0.05, spread=0.010),
+    dict(gain=0.35, noise=1.0, noise_load=1774, smooth=2, chain=True, reset=True, step=0.05, spread=0.010,
+         mixed=True),
+    dict(gain=0.4, noise=1.0, noise_load=2000, smooth=0, chain=True, reset=False, step=0.05, spread=0.010),
 )
 
 
@@ -47,6 +50,14 @@ def channel(rng):
         spread = 0.15 * (rng.normal(size=(2, 2)) + 1j * rng.normal(size=(2, 2)))
         matrices.append(taper * (base + spread))
     return matrices
+
+
+def mixed_channel(rng, carrier):
+    # 45-degree mixing with every part of equal size after the carrier's turn, a little
+    # scattered, so that both entries of a column are large and the exponent's Gram bound
+    # decides
+    base = np.array([[1 + 1j, 1 - 1j], [1 + 1j, -1 + 1j]]) / 2 * np.exp(-2j * np.pi * carrier)
+    return [base + 0.08 * (rng.normal(size=(2, 2)) + 1j * rng.normal(size=(2, 2))) for _ in range(eng.BINS)]
 
 
 def drift(rng, matrices):
@@ -106,7 +117,7 @@ def main(out_dir):
     for update in UPDATES:
         if update["reset"]:
             model.reset()
-            matrices = channel(rng)
+            matrices = mixed_channel(rng, carrier + update["step"]) if update.get("mixed") else channel(rng)
         matrices = drift(rng, matrices)
         carrier += update["step"]
         windows = {}
