@@ -100,7 +100,7 @@ bits    field          default meaning
 43:40   loop_kp_shift  4       proportional gain of the phase loop, 2^-kp
 47:44   loop_ki_shift  10      integral gain of the phase loop, 2^-ki
 55:48   llr_scale      32      LLR scale, unsigned, see the specification
-71:56   noise_load     1024    s2 of the inversion, in engine units
+71:56   noise_load     288     s2 of the inversion, in engine units
 74:72   smooth_shift   2       estimate smoothing step, 2^-shift; 0 takes the new estimate
 ======= ============== ======= =================================================================
 
