@@ -49,8 +49,9 @@ holds the frames, which then stay later by its lateness. There is no back-pressu
 After a core reset the block discards pairs until it has seen a pair with ``smp_pilot``
 low followed by a pair with ``smp_pilot`` high. That pair is pair 0 of the aligned
 stream, and the status bit ``aligned`` is set. The pilot block must then recur every 512
-pairs, 160 pairs long, as the specification gives. The first LLRs leave about 700 cycles
-after the last pair of the first data window has arrived.
+pairs, 160 pairs long, as the specification gives. At the nominal rate ``llr_valid`` is
+first high in the cycle that ends 632 clk edges after the edge that takes the last pair of
+the first data window (window 4, aligned pair 207).
 
 A pair that would overwrite ring data still needed is dropped and sets ``overrun``. A frame
 that must wait for its samples sets ``underrun``, and the block resumes by itself when

@@ -32,7 +32,7 @@ frequency saturation       j+1                5 (X), 6 (Y), f written
 phase update               j+1                6 (X), 7 (Y), phase written
 LLR items enter            j+1                3 to 7 (X bits 0 to 4), 8 to 12 (Y bits 0 to 4)
 last LLR leaves            j+2                2
-``llr_valid``              j+2                3, one cycle after the port flop loads
+``llr_valid``              j+2                high in the clk cycle after tick 3
 =========================  =================  ==========================================
 
 The loop therefore closes in 7 cycles for X and 8 for Y, counted from the end of the

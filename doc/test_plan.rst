@@ -46,9 +46,10 @@ to 64 frame-time cycles after them, which covers the demap's output latency. Bit
 on the first pair of every epoch after a core reset. Before a core reset the model lists
 every pair whose read falls up to 64 cycles after the reset acts, so the bench's prefix
 rule covers the reset's own latency. The generator also writes, for every line, the wall
-cycle in which ``llr_valid`` carries it: frame time 35 after the read (tick 3 of the second
-symbol period after it, see the demap schedule), mapped through the frame starts. The bench
-checks every pair against it, so a stream moved by one cycle fails.
+cycle in which ``llr_valid`` carries it, numbered by the edge that starts it. That edge ends
+frame time 35 after the read (tick 3 of the second symbol period after it, see the demap
+schedule), mapped through the frame starts. The bench checks every pair against it, so a
+stream moved by one cycle fails.
 
 Stimulus
 --------
