@@ -94,9 +94,10 @@ Pilots pass through the transmitter's pulse shaping, as data does. Before that s
 pilot window a carries, in every bin k, the QPSK values
 ``512 * (sx_i[k] + j sx_q[k])`` on X and ``512 * (sy_i[k] + j sy_q[k])`` on Y, in units of the
 forward transform's output. Window b carries the same X values and the negated Y values.
-The signs come from the 9-bit LFSR x^9 + x^5 + 1 seeded with all ones: bit t of its output
-sequence (the register's bit 0 before step t) gives, for bin k, X I sign at t = 4k, X Q at
-4k+1, Y I at 4k+2 and Y Q at 4k+3, a one meaning negative. The prefix repeats the last 16
+The signs come from the 9-bit LFSR x^9 + x^5 + 1 seeded with all ones. Each step shifts the
+register towards bit 8 and loads bit 0 with bit 8 XOR bit 4. Bit t of its output sequence
+(the register's bit 0 before step t) gives, for bin k, X I sign at t = 4k, X Q at 4k+1, Y I
+at 4k+2 and Y Q at 4k+3, a one meaning negative. The prefix repeats the last 16
 pairs of window a and the suffix the first 16 pairs of window b. Window a and b meet
 without a guard, so a channel that spreads over the boundary leaves a small error in the
 Y column; the smoothing across periods averages it.
