@@ -95,7 +95,7 @@ First review
    * - R13
      - minor
      - The input ring leaves 49 pairs of slack, not a window.
-     - The oldest window is released when its slot C ends, which leaves a spread of 40 pairs between early and late arrival.
+     - The oldest window is released when its slot C ends, which lets a pair arrive up to 40 pairs ahead of the frame schedule as held (*Lichen-EQ specification*, *Input ring*).
      - ``jitter``, ``overrun``
      - covered
 

@@ -42,9 +42,9 @@ Sample stream
 A pair is transferred in each cycle with ``smp_valid`` high. The sample inputs go straight
 into registers beside their pins, so a pair reaches the input ring one cycle after the edge
 that samples it. The stream averages one pair every 8 cycles. Pairs may come closer
-together or further apart: the spread between the earliest and the latest arrival against
-the ideal rate, counted from alignment, may be up to 40 pairs (320 cycles). A late pair
-holds the frames, which then stay later by its lateness. There is no back-pressure.
+together or further apart. A pair may arrive up to 40 pairs (320 cycles) ahead of the frame
+schedule, which starts at alignment at the ideal rate and falls later by each frame hold. A
+late pair holds the frames, which then stay later by its lateness. There is no back-pressure.
 
 After a core reset the block discards pairs until it has seen a pair with ``smp_pilot``
 low followed by a pair with ``smp_pilot`` high. That pair is pair 0 of the aligned

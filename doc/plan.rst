@@ -148,10 +148,11 @@ has been written; otherwise it holds, and sets the sticky underrun bit (frame 0 
 With samples exactly at rate, frames never hold. A late pair holds the sequencer by its
 lateness, and the schedule then stays later by that amount. Early pairs are limited by the
 ring. When a frame starts on time, 24 more pairs arrive before its slot C ends, so the
-writer is 87 pairs ahead of the oldest needed word, and 40 pairs of the 128 remain. The
-spread between the earliest and the latest arrival against the ideal rate, counted from
-alignment, may therefore be up to 40 pairs (320 cycles) without a drop. Releasing the
-window word by word during slot C would gain about 8 pairs, which we do not need.
+writer is 87 pairs ahead of the oldest needed word, and 40 pairs of the 128 remain. A pair
+may therefore arrive up to 40 pairs (320 cycles) ahead of the frame schedule without a drop.
+The schedule starts at alignment at the ideal rate and falls later by each frame hold.
+Releasing the window word by word during slot C would gain about 8 pairs, which we do not
+need.
 
 Transform
 ---------

@@ -60,14 +60,12 @@ least 128 ahead of the oldest needed pair is dropped, the word keeps its content
 sticky ``overrun`` bit is set.
 
 With a schedule that started on time, pair 32n+144 may arrive up to 520 - 3 - 192 = 325
-cycles before its ideal time without a drop. Lateness of the schedule uses the same margin,
-so the early and late arrival together must stay within 325 cycles, or 40.6 pairs. This is
-less than the 49 pairs (24 early, 25 late) derived in *Input ring*, which counts the words
-held at the start of the slot C reread but not the eight pairs that arrive while slot C
-still runs. Releasing the window at frame cycle 128 would be safe, because slot C rereads
-one word per cycle and at most one pair arrives per cycle. It would raise the margin to 389
-cycles (48.6 pairs), still three cycles short of 49 pairs because of the frame start delay.
-The RTL follows the rule as written, and so does the model.
+cycles before its ideal time without a drop. A frame hold moves the whole schedule later,
+and the margin counts from the schedule as held, so a pair may arrive up to 325 cycles (40.6
+pairs) ahead of it. The specification's *Input ring* rounds this down to 40 pairs.
+Releasing the window at frame cycle 128 would be safe, because slot C rereads one word per
+cycle and at most one pair arrives per cycle. It would raise the margin to 389 cycles (48.6
+pairs). The RTL follows the rule as written, and so does the model.
 
 An overrun does not clear itself. The dropped pairs still count, so the input stays early by
 the same amount, and about that many pairs per frame keep being dropped until the input
