@@ -135,7 +135,9 @@ Resets
 ------
 
 Both resets are active low and asynchronous at their pins. Each is synchronized in its own
-domain and held inside for two more edges of its clock.
+domain and held inside for two more edges of its clock. A reset acts from the fourth edge of
+its clock after the pin falls, and until then its domain works as before (a ``ring_update``
+at one of those edges sends its configuration, and LLRs due at those edges leave).
 
 ========== =================== ==============================================================
 reset      minimum low time    clears
