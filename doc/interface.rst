@@ -88,6 +88,10 @@ ring_shift     sr shifts towards bit 0: sr[74] takes ring_sdi
 with bit 0 first, then pulse ``ring_update`` for one edge. To read the status, pulse
 ``ring_capture`` and then read ``ring_sdo`` before each of 45 shift edges, bit 0 first.
 
+``ring_clk`` may stop while both reset pins are high. A capture returns the latest status
+snapshot again from 256 clk cycles and three ``ring_clk`` periods after the clock restarts.
+Before that its value is not defined.
+
 Configuration
 ~~~~~~~~~~~~~
 
