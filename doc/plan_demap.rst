@@ -62,13 +62,13 @@ steps  angle a in 2^-16 turn
 =====  ==================================================================
 
 * The angle of a symbol is z, a 16-bit fraction of a turn that wraps. Over 14-bit inputs
-  of magnitude above 300 it is within 9 LSB (0.05 degree) of the exact angle.
+  of magnitude above 300 it is within 11.5 LSB (0.063 degree) of the exact angle.
 * The vector ends on the positive I axis, so x is never negative and equals the magnitude
   times 4 G, with G = 2 sqrt(2) times the product of sqrt(1 + 4^-i) for i = 1 to 11, about
   3.2935.
 * We remove the gain with a constant. The magnitude M is kept in half units of the
   equalized symbol, M = round(x * 311 / 2^11), which is twice the symbol magnitude within
-  0.1% for magnitudes above 400. M fits in 15 bits (at most 23,177). The product is split
+  0.12% for magnitudes above 400. M fits in 15 bits (at most 23,177). The product is split
   as 64 (5x) - 9x over two stages.
 
 Ring and sector decision
