@@ -42,15 +42,16 @@ Sample stream
 A pair is transferred in each cycle with ``smp_valid`` high. The sample inputs go straight
 into registers beside their pins, so a pair reaches the input ring one cycle after the edge
 that samples it. The stream averages one pair every 8 cycles. Pairs may come closer
-together or further apart: the spread between the earliest and the latest arrival against
-the ideal rate, counted from alignment, may be up to 40 pairs (320 cycles). A late pair
-holds the frames, which then stay later by its lateness. There is no back-pressure.
+together or further apart. A pair may arrive up to 40 pairs (320 cycles) ahead of the frame
+schedule, which starts at alignment at the ideal rate and falls later by each frame hold. A
+late pair holds the frames, which then stay later by its lateness. There is no back-pressure.
 
 After a core reset the block discards pairs until it has seen a pair with ``smp_pilot``
 low followed by a pair with ``smp_pilot`` high. That pair is pair 0 of the aligned
 stream, and the status bit ``aligned`` is set. The pilot block must then recur every 512
-pairs, 160 pairs long, as the specification gives. The first LLRs leave about 700 cycles
-after the last pair of the first data window has arrived.
+pairs, 160 pairs long, as the specification gives. At the nominal rate ``llr_valid`` is
+first high in the cycle that ends 632 clk edges after the edge that takes the last pair of
+the first data window (window 4, aligned pair 207).
 
 A pair that would overwrite ring data still needed is dropped and sets ``overrun``. A frame
 that must wait for its samples sets ``underrun``, and the block resumes by itself when
@@ -87,6 +88,10 @@ ring_shift     sr shifts towards bit 0: sr[74] takes ring_sdi
 with bit 0 first, then pulse ``ring_update`` for one edge. To read the status, pulse
 ``ring_capture`` and then read ``ring_sdo`` before each of 45 shift edges, bit 0 first.
 
+``ring_clk`` may stop while both reset pins are high. A capture returns the latest status
+snapshot again from 256 clk cycles and three ``ring_clk`` periods after the clock restarts.
+Before that its value is not defined.
+
 Configuration
 ~~~~~~~~~~~~~
 
@@ -100,7 +105,7 @@ bits    field          default meaning
 43:40   loop_kp_shift  4       proportional gain of the phase loop, 2^-kp
 47:44   loop_ki_shift  10      integral gain of the phase loop, 2^-ki
 55:48   llr_scale      32      LLR scale, unsigned, see the specification
-71:56   noise_load     1024    s2 of the inversion, in engine units
+71:56   noise_load     288     s2 of the inversion, in engine units
 74:72   smooth_shift   2       estimate smoothing step, 2^-shift; 0 takes the new estimate
 ======= ============== ======= =================================================================
 
@@ -134,7 +139,9 @@ Resets
 ------
 
 Both resets are active low and asynchronous at their pins. Each is synchronized in its own
-domain and held inside for two more edges of its clock.
+domain and held inside for two more edges of its clock. A reset acts from the fourth edge of
+its clock after the pin falls, and until then its domain works as before (a ``ring_update``
+at one of those edges sends its configuration, and LLRs due at those edges leave).
 
 ========== =================== ==============================================================
 reset      minimum low time    clears

@@ -94,9 +94,10 @@ Pilots pass through the transmitter's pulse shaping, as data does. Before that s
 pilot window a carries, in every bin k, the QPSK values
 ``512 * (sx_i[k] + j sx_q[k])`` on X and ``512 * (sy_i[k] + j sy_q[k])`` on Y, in units of the
 forward transform's output. Window b carries the same X values and the negated Y values.
-The signs come from the 9-bit LFSR x^9 + x^5 + 1 seeded with all ones: bit t of its output
-sequence (the register's bit 0 before step t) gives, for bin k, X I sign at t = 4k, X Q at
-4k+1, Y I at 4k+2 and Y Q at 4k+3, a one meaning negative. The prefix repeats the last 16
+The signs come from the 9-bit LFSR x^9 + x^5 + 1 seeded with all ones. Each step shifts the
+register towards bit 8 and loads bit 0 with bit 8 XOR bit 4. Bit t of its output sequence
+(the register's bit 0 before step t) gives, for bin k, X I sign at t = 4k, X Q at 4k+1, Y I
+at 4k+2 and Y Q at 4k+3, a one meaning negative. The prefix repeats the last 16
 pairs of window a and the suffix the first 16 pairs of window b. Window a and b meet
 without a guard, so a channel that spreads over the boundary leaves a small error in the
 Y column; the smoothing across periods averages it.
@@ -147,10 +148,11 @@ has been written; otherwise it holds, and sets the sticky underrun bit (frame 0 
 With samples exactly at rate, frames never hold. A late pair holds the sequencer by its
 lateness, and the schedule then stays later by that amount. Early pairs are limited by the
 ring. When a frame starts on time, 24 more pairs arrive before its slot C ends, so the
-writer is 87 pairs ahead of the oldest needed word, and 40 pairs of the 128 remain. The
-spread between the earliest and the latest arrival against the ideal rate, counted from
-alignment, may therefore be up to 40 pairs (320 cycles) without a drop. Releasing the
-window word by word during slot C would gain about 8 pairs, which we do not need.
+writer is 87 pairs ahead of the oldest needed word, and 40 pairs of the 128 remain. A pair
+may therefore arrive up to 40 pairs (320 cycles) ahead of the frame schedule without a drop.
+The schedule starts at alignment at the ideal rate and falls later by each frame hold.
+Releasing the window word by word during slot C would gain about 8 pairs, which we do not
+need.
 
 Transform
 ---------
