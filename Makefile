@@ -11,7 +11,7 @@ export BUILD FLOW_HOME TECH_LEF CELL_LEFS MACRO_LEFS MACROS MACRO_LIBS SLOW_LIBS
 export SCAN_CHAINS RING_CHAIN DIE_WIDTH DIE_HEIGHT CORE_MARGIN KEEPOUT_SIZE KEEPOUT_HEIGHT_FRACTION
 export MACRO_HALO MACRO_CHANNEL TAP_DISTANCE PDN_M7_PITCH PLACE_DENSITY REPAIR_TIMING THREADS
 
-.PHONY: env all synth scan floorplan pdn global_place place cts global_route route eco final views signoff picture check check-faults check-own check-own-faults ci ci-signoff ci-place ci-early ci-check ci-pytest clean
+.PHONY: env all synth scan floorplan pdn global_place place cts global_route route eco final views signoff picture check check-faults check-own check-own-faults ci ci-signoff ci-bench ci-place ci-early ci-check ci-pytest clean bench-extra
 all: final
 
 # STAGE SIGNATURES
@@ -290,7 +290,7 @@ signoff: $(FINAL_GDS) views
 # CONTINUOUS INTEGRATION
 # CI places without timing repair, which alone would take most of its time budget. Every step
 # gets the same setting, so that no later step rebuilds the placement with repair.
-CI_STEPS := ci-signoff ci-place ci-early ci-check ci-pytest
+CI_STEPS := ci-signoff ci-bench ci-place ci-early ci-check ci-pytest
 PYTEST = $(shell for python in /usr/bin/python3 python3; do $$python -c 'import pytest, numpy' 2>/dev/null && echo $$python && break; done) -m pytest
 
 ci:
@@ -306,6 +306,8 @@ ci:
 ci-signoff:
 	signoff run signoff/lichen_eq.toml --only lock,design,bench,coverage,mutants -j 6
 
+ci-bench: bench-extra
+
 ci-place: place
 
 ci-early: $(PLACED)
@@ -318,6 +320,25 @@ ci-pytest:
 
 clean:
 	rm -rf $(BUILD)
+
+# CASES OUTSIDE THE SIGN-OFF SET
+# Sign-off's bench takes twelve runs at most, all of them cases of the default set. The other
+# cases run here on the same bench and sources, each passing only on a last line of BENCH PASS.
+BENCH_EXTRA := signal_loss mixed_channel align_offsets
+.PHONY: bench-extra
+bench-extra:
+	mkdir -p build/tb
+	verilator --binary --timing -Wno-fatal -Irtl $(RTL_FILES) models/*.v \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/lichen_eq_tb.sv \
+	  --top-module lichen_eq_tb -Mdir build/tb/obj -o lichen_eq_tb > build/tb/build.log 2>&1
+	@failed=0; \
+	for name in $(BENCH_EXTRA); do \
+	  build/tb/obj/lichen_eq_tb +test=$$name +period_ns=0.909 > build/tb/$$name.log 2>&1; \
+	  last=$$(grep -v '^- ' build/tb/$$name.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" build/tb/$$name.log; then echo "$$name: BENCH PASS"; \
+	  else echo "$$name: FAILED ($$last), see build/tb/$$name.log"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # RUN RECORD EXCERPTS
 # Worst paths, the clk tree's levels and insertion, and the spare groups' reach, on the final

@@ -89,8 +89,6 @@
       "+test=align",
       "+test=missed_pilot",
       "+test=reset_sweep",
-      "+test=signal_loss",
-      "+test=mixed_channel",
       "+test=phasor_reset"
     ]
   },

@@ -24,7 +24,10 @@ Warnings are not fatal because the cell models raise many (unsupported specify b
 the RTL files carry no timescale while the bench and the cell models do, and the wildcard
 names ``leq_pkg.sv`` a second time.
 
-Sign-off runs the fourteen cases of the default set, one run each, with phasor_reset as the last.
+Sign-off runs the twelve cases of the default set, one run each, with phasor_reset as the last.
+Sign-off takes twelve runs at most, so the cases align_offsets, signal_loss and
+mixed_channel run with ``make bench-extra``, which builds the bench as above and passes a case
+only when its last line is BENCH PASS. CI runs it.
 *Lichen-EQ test plan*, *Cases*, lists what each one covers. phasor_reset asks nothing new of
 the bench. Its core reset is an ordinary event that the model places inside the phasor's run
 of an update, and the effect of that reset on the next updates is judged through their LLRs

@@ -136,13 +136,6 @@ reset_sweep   every reset at its minimum length, in every cycle of a   85,310  3
               configuration transfer and of a status transfer; then
               ``underrun`` set by a pause and read back after a ring
               reset alone
-signal_loss   16APSK at -15 kHz with default registers; one pilot     31,204  1,232 1
-              period of zero samples, marker kept, after four
-              periods of tracking; the first bank after the return
-              decodes
-mixed_channel 16APSK, 45-degree polarization mixing, column power     14,820  528   1
-              -8.4 dB, noise load 1774: the exponent's Gram bound
-              takes one from e in 56 of 99 bin updates
 phasor_reset  32APSK, smoothing shift 2; core reset of 44 cycles in    18,916  528   1
               the phasor's window b run of the first update that
               measures alpha; the next two updates checked through
@@ -150,11 +143,20 @@ phasor_reset  32APSK, smoothing shift 2; core reset of 44 cycles in    18,916  5
 align_offsets core resets ending at 32 offsets of the pilot period,    223,972 4,422 1
               each followed by alignment and LLRs; not in the default
               set
+signal_loss   16APSK at -15 kHz with default registers; one pilot     31,204  1,232 1
+              period of zero samples, marker kept, after four
+              periods of tracking; the first bank after the return
+              decodes; not in the default set
+mixed_channel 16APSK, 45-degree polarization mixing, column power     14,820  528   1
+              -8.4 dB, noise load 1774: the exponent's Gram bound
+              takes one from e in 56 of 99 bin updates; not in the
+              default set
 ============= ======================================================== ======= ===== ======
 
-The fourteen cases of the default set run 339,970 core cycles in all, align_offsets another
-223,972. In sign-off's run ``--only design,bench,coverage,mutants`` on commit caae705 the
-twelve cases then in the set took 1.76 s of simulation together (the bench item 28 s with its build), missed_pilot
+The twelve cases of the default set run 293,946 core cycles in all, align_offsets,
+signal_loss and mixed_channel another 269,996. Sign-off's bench takes twelve runs at most,
+so the three run with ``make bench-extra``, which CI runs too, on the same bench and RTL. In
+sign-off's run ``--only design,bench,coverage,mutants`` on commit caae705 the twelve took 1.76 s of simulation together (the bench item 28 s with its build), missed_pilot
 0.54 s and phasor_reset 0.11 s of it. align_offsets, run with the build command of
 *Lichen-EQ testbench*, took 0.78 s.
 
