@@ -155,10 +155,8 @@ over two periods as r(gamma - gamma_prev, 1). A count of the periods since the l
 accepted pair would allow that, which we leave out to keep the engine small.
 
 Estimate RAM word k holds H11, H12, H21, H22 of bin k in bits 0 to 143, 36 bits each in
-that order, and the bin's exponent code e0 + 1 in bits 144 to 147. The rest is zero. The
-reduction to e = e0 - 1 is kept beside the RAM in one flop per carrier bin, written in the
-cycle after the estimate, so that the Gram bound has a cycle of its own, and read by the
-bin of each pass-2 issue.
+that order, the bin's exponent code e0 + 1 in bits 144 to 147, and in bit 148 a one if e is
+e0 - 1. The rest is zero.
 
 Normalizing exponent
 ~~~~~~~~~~~~~~~~~~~~
@@ -171,22 +169,30 @@ an exponent e from -2 to 8, set when pass 1 writes the bin:
 * B is the bit length of noise_load, and e_max = min(8, (25 - B) >> 1);
 * e0 = min(16 - L, e_max);
 * if e0 = 16 - L, then for each column of H (H11 with H21, H12 with H22) S is the sum over
-  its four parts of ((m >> (L - 6)) + 1)^2, and e = e0 - 1 if 2^14 S + n 4^(e0 + 1) + 2^10
-  >= 2^28 for either column, with n = noise_load;
+  its four parts of 4 if bit L - 1 of m is set and 1 otherwise, and e = e0 - 1 if
+  8192 S + F >= 2^17 - 1 for either column, where F = (n 4^(e0 + 1)) >> 11 with
+  n = noise_load;
 * otherwise e = e0, and the Gram shift is g = 17 - 2e.
 
 In effect H is scaled by 2^e0 so that its largest part lies in [2^15, 2^16), and the
 limit e_max keeps the noise load below 2^16 in Gram units. That bounds each part but not
 a column's power, which reaches 2^17 in Gram units when both entries of a column are
-large, and with the load on top G11 or G22 would saturate. The sum S bounds each part by
-its top six bits below bit L plus one, so 8 S + n 2^(2e0 - 9) bounds the diagonal in Gram
-units, and the test above is that bound against 2^17 - 1/2, the largest value that
-rounds into an 18-bit word. A bin that fails it takes the next smaller exponent, where the
-column power is below 2^15 and the load below 2^14. Under e_max alone (e0 < 16 - L) the
-parts lie below 2^15 and the diagonal below 2^15 + 2^16. G12 is never larger than the
-larger diagonal. L is at least 8 whenever e0 = 16 - L, so the shift L - 6 lies in 2 to 11.
-The bound is coarse by at most 4,064 in Gram units, and only bins whose true diagonal lies
-that close to 2^17 lose the two bits without need.
+large, and with the load on top G11 or G22 would saturate. Each magnitude lies below 2^L,
+or below 2^(L - 1) when bit L - 1 is clear, so 8192 S bounds the column power in Gram
+units, and F is the load term n 2^(2e0 - 9) rounded down. A diagonal below 2^17 - 1/2
+rounds into an 18-bit word, so a bin that passes the test cannot saturate. A bin that fails
+it takes the next smaller exponent, where the column power is below 2^15 and the load below
+2^14. Under e_max alone (e0 < 16 - L) the parts lie below 2^15 and the diagonal below
+2^15 + 2^16. G12 is never larger than the larger diagonal. L is at least 8 whenever
+e0 = 16 - L.
+
+The bound is coarse: a column with all four parts in the upper half of their range always
+takes the smaller exponent, one with three when F reaches 24,575 and one with two when F
+reaches 49,151. Such a bin
+loses two bits of its Gram words, and the precision below is measured with this rule. A
+finer bound from more bits of each part cost more area than the floorplan's utilization
+target leaves. None of the bins of the generated cases other than mixed_channel takes the
+reduction.
 
 Inversion
 ~~~~~~~~~
@@ -263,12 +269,12 @@ Precision
 ~~~~~~~~~
 
 Against a floating-point inverse of the same quantized h, the coefficients differ by at
-most 20 LSB (mean 0.6) for a Gram condition number below 10, and by up to about 70 LSB
+most 20 LSB (mean 0.7) for a Gram condition number below 10, and by up to about 70 LSB
 for condition numbers up to 100. The difference grows with the condition number and with
 the coefficients' size. These figures are measured, not derived. ``model/exponent_sweep.py``
 draws 400,000 random bins (Gaussian, rotation and 45-degree mixed channels, largest part
 2^6 to 2^13, loads 0 to 65,535), of which 334,960 have exact coefficients within Q2.13 and
-a condition below 10: the largest difference among them is 11.6 LSB (mean 0.62), and
+a condition below 10: the largest difference among them is 11.6 LSB (mean 0.66), and
 69.3 LSB below condition 100. Its local search with no load then found 19.5 LSB at
 condition 9.5 (h11 = 133-1113j, h12 = 583-224j, h21 = -73-87j, h22 = -435+106j). The
 model test of the exponent repeats a sweep of 20,000 such bins and the worst cases found

@@ -149,7 +149,7 @@ signal_loss   16APSK at -15 kHz with default registers; one pilot     31,204  1,
               decodes; not in the default set
 mixed_channel 16APSK, 45-degree polarization mixing, column power     14,820  528   1
               -8.4 dB, noise load 1774: the exponent's Gram bound
-              takes one from e in 56 of 99 bin updates; not in the
+              takes one from e in 59 of 99 bin updates; not in the
               default set
 ============= ======================================================== ======= ===== ======
 

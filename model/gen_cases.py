@@ -543,8 +543,8 @@ def signal_loss():
 
 def mixed_channel():
     # 45-degree polarization mixing with the column power at -8.4 dB and a noise load of 1774,
-    # so that the load term is large and both entries of each column are: in about half of
-    # the bins the exponent's Gram bound takes one from e.
+    # so that the load term is large and both entries of each column are: in more than half
+    # of the bins the exponent's Gram bound takes one from e.
     case = Case("mixed_channel", 29, 16)
     level = MIXED_LEVEL
     pairs = LEAD_PAIRS + aligned_pairs(3 * top.WINDOWS_PER_PERIOD + 1)

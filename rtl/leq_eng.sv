@@ -29,7 +29,6 @@ module leq_eng #(
 );
 
   localparam int AddrBits = $clog2(NumRegs);
-  localparam int Carriers = 33;
 
   initial begin
     assert (NumRegs >= 12 && NumRegs <= 24);
@@ -207,7 +206,8 @@ module leq_eng #(
 
   // NORMALIZING EXPONENT
   // The estimate word and the spread of its parts are registered on their way to the RAM,
-  // and e + 1 = min(leading zeros of the spread, noise limit) is formed behind the register.
+  // and e + 1 = min(leading zeros of the spread, noise limit) and the reduction by the Gram
+  // bound below are formed behind the register.
   function automatic logic [4:0] bit_length(input logic [16:0] value);
     logic [16:0] seen;
     logic [16:0] first;
@@ -234,15 +234,11 @@ module leq_eng #(
   logic [4:0]   leading_zeros;
   logic [3:0]   exponent_code;
   logic         spread_limited;   // the largest part sets e
-  logic [12:0]  part_bound [8];   // (top six bits below the spread's length + 1)^2
-  logic [14:0]  column_bound [2];
-  logic [28:0]  load_bound;       // n 4^(e + 1)
-  logic [29:0]  column_total [2];
+  logic [7:0]   part_high;        // bit L - 1 of each part's magnitude
+  logic [4:0]   column_bound [2];
+  logic [15:0]  load_bound;       // n 2^(2e - 9), rounded down
+  logic [17:0]  column_total [2];
   logic         exponent_reduced;
-  logic         reduced_write;
-  logic [5:0]   reduced_bin;
-  logic         reduced_value;
-  logic         reduced_flags [Carriers];
 
   always_comb begin
     spread = '0;
@@ -270,46 +266,28 @@ module leq_eng #(
 
   // GRAM BOUND
   // A bin whose largest part sets e can reach 2^17 in a Gram diagonal when both entries of a
-  // column are large. Each part's top six bits below bit L, plus one, bound its magnitude, so
-  // 8 S + n 2^(2e - 9) bounds the diagonal in Gram units for the column sum S of their squares.
-  // With L of 8 or more whenever the largest part sets e, the shift stays within 2 to 11.
+  // column are large. Each magnitude lies below 2^L, or below 2^(L - 1) when that bit is
+  // clear, so 8192 S bounds a column's power in Gram units, S being the sum over its four
+  // parts of 4 or 1. L is at least 8 whenever the largest part sets e.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       logic [17:0] part;
       logic [16:0] magnitude;
-      logic [6:0]  top;
       part = estimate_word[18*p +: 18];
       magnitude = part[16:0] ^ {17{part[17]}};
-      top = {1'b0, 6'(magnitude >> (spread_length - 5'd6))} + 7'd1;
-      part_bound[p] = 13'(top * top);
+      part_high[p] = magnitude[spread_length - 5'd1];
     end
   end
 
   // H11 and H21 form the first column, H12 and H22 the second
-  assign column_bound[0] = 15'(part_bound[0]) + 15'(part_bound[1]) + 15'(part_bound[4]) + 15'(part_bound[5]);
-  assign column_bound[1] = 15'(part_bound[2]) + 15'(part_bound[3]) + 15'(part_bound[6]) + 15'(part_bound[7]);
-  assign load_bound = 29'(noise_load) << {leading_zeros, 1'b0};
-  assign column_total[0] = {1'b0, column_bound[0], 14'd0} + 30'(load_bound) + 30'd1024;
-  assign column_total[1] = {1'b0, column_bound[1], 14'd0} + 30'(load_bound) + 30'd1024;
-  assign exponent_reduced = spread_limited && (column_total[0][29:28] != 2'd0 || column_total[1][29:28] != 2'd0);
+  assign column_bound[0] = 5'd4 + 5'd3 * (5'(part_high[0]) + 5'(part_high[1]) + 5'(part_high[4]) + 5'(part_high[5]));
+  assign column_bound[1] = 5'd4 + 5'd3 * (5'(part_high[2]) + 5'(part_high[3]) + 5'(part_high[6]) + 5'(part_high[7]));
+  assign load_bound = 16'((27'(noise_load) << {leading_zeros, 1'b0}) >> 11);
+  assign column_total[0] = {column_bound[0], 13'd0} + 18'(load_bound);
+  assign column_total[1] = {column_bound[1], 13'd0} + 18'(load_bound);
+  assign exponent_reduced = spread_limited && (column_total[0] >= 18'h1ffff || column_total[1] >= 18'h1ffff);
 
-  assign estimate_write_data = {108'd0, exponent_code, estimate_word};
-
-  // REDUCED EXPONENTS
-  // The reduction is kept in flops by carrier, written a cycle after the estimate, which
-  // gives the bound a cycle of its own. Pass 2 reads it by the bin of each issue.
-  function automatic logic [5:0] carrier_of(input logic [5:0] bin);
-    return bin[5] ? bin - 6'd31 : bin;
-  endfunction
-
-  always_ff @(posedge gated_clk) begin
-    reduced_write <= estimate_write;
-    reduced_bin <= estimate_addr;
-    reduced_value <= exponent_reduced;
-    if (reduced_write) begin
-      reduced_flags[carrier_of(reduced_bin)] <= reduced_value;
-    end
-  end
+  assign estimate_write_data = {107'd0, exponent_reduced, exponent_code, estimate_word};
 
   // REGISTER FILE
   logic [1:0]          write1_en;
@@ -378,7 +356,7 @@ module leq_eng #(
     .issue_shift          (mul_shift),
     .issue_half           (mul_half),
     .issue_exponent       (estimate_read_data[147:144]),
-    .issue_reduced        (reduced_flags[carrier_of(mul_bin)]),
+    .issue_reduced        (estimate_read_data[148]),
     .det_exponent         (estimate_word[59:54]),
     .issue_det            (mul_det),
     .issue_write_en       (mul_write_en),

@@ -8,7 +8,6 @@ from leq.pilots import pilot_signs
 BINS = 64
 WORD_BITS = 18
 COEF_BITS = 16
-BOUND_BITS = 6                 # top bits of each part in the Gram bound of the exponent
 HALF_BINS = (16, 48)
 CARRIER_BINS = tuple(range(0, 17)) + tuple(range(48, 64))
 ALIAS = 32                     # bin k and bin k ^ 32 meet at the symbol instants
@@ -90,15 +89,16 @@ def noise_exponent(noise_load):
 
 
 def column_bound_exceeded(h, length, noise_load, exponent):
-    """A column's power and the load may reach 2^17 - 1/2 in Gram units at this exponent."""
-    load = noise_load << (2 * exponent + 2)
+    """A column's power and the load may round to 2^17 or more in Gram units at this exponent."""
+    load = (noise_load << (2 * exponent + 2)) >> 11      # n 2^(2e - 9), rounded down
     for column in ((h[0], h[2]), (h[1], h[3])):
+        # each magnitude is below 2^length, or below 2^(length - 1) if that bit is clear
         total = 0
         for value in column:
             for part in value:
                 magnitude = part if part >= 0 else ~part
-                total += ((magnitude >> (length - BOUND_BITS)) + 1) ** 2
-        if (total << 14) + load + (1 << 10) >= 1 << 28:
+                total += 4 if (magnitude >> (length - 1)) & 1 else 1
+        if (total << 13) + load >= (1 << 17) - 1:
             return True
     return False
 
