@@ -257,11 +257,11 @@ trial-fault: build/trial_fault/trial.gds
 
 # OWN CHECKS
 PLACED := $(BUILD)/5_3_detail_place.odb
-check: $(PLACED)
-	CHECK_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+check: $(PLACED) $(BUILD)/3_floorplan.odb
+	CHECK_DB=$(PLACED) CHECK_START_DB=$(BUILD)/3_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-check-faults: $(PLACED)
-	tests/floorplan_check/run.sh $(PLACED)
+check-faults: $(PLACED) $(BUILD)/3_floorplan.odb
+	tests/floorplan_check/run.sh $(PLACED) $(BUILD)/3_floorplan.odb
 
 # The project's own sign-off scripts, and their runs on damaged inputs.
 check-own: $(FINAL_GDS)

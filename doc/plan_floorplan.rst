@@ -27,8 +27,8 @@ the clock tree and timing repair have to work in is the core without it. Taps ta
 like any other cell. Fillers and decaps only close gaps and are not counted. The starting
 utilization is this figure on the floorplan database, before placement adds any buffer, and
 its target is 54%. The floorplan report gives it with the whole-core figure beside it, and the
-utilization script judges it (see Checks). On this outline 54% leaves 9,476 um2 for
-standard cells and taps beside the 5,988 um2 of macros.
+floorplan check and the utilization script judge it (see Checks). On this outline 54% leaves
+9,476 um2 for standard cells and taps beside the 5,988 um2 of macros.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -276,15 +276,17 @@ the database that it runs on.
 Checks
 ~~~~~~
 
-``scripts/check_floorplan.tcl`` holds a placed database to the targets above: outline ratio,
-utilization (50 to 68% once placed, on the same definition), keep-out size, place, cells and metal, pin sides, macro orientation, no metal
-above M7, an SLVT share of at most 32% of the cells, and the 16 chains traced from port to
-port with their clock domains. ``tests/floorplan_check/run.sh`` damages a copy of a placed
-database once for each target and shows that the check fails on it.
+``scripts/check_floorplan.tcl`` runs in CI (``make check``) and holds a placed database to the
+targets above: outline ratio, keep-out size, place, cells and metal, pin sides, macro
+orientation, no metal above M7, an SLVT share of at most 32% of the cells, and the 16 chains
+traced from port to port with their clock domains. It also reads the floorplan database and
+judges the starting utilization there. ``tests/floorplan_check/run.sh`` damages a copy of the
+placed database, or of the floorplan for utilization, once for each target and shows that
+the check fails on it.
 
-``scripts/utilization.tcl`` judges the starting utilization of the floorplan database against
-54% and runs with the other own scripts after sign-off. It fails on the floorplan of release
-1.0.1, which starts at 58.0%.
+``scripts/utilization.tcl`` measures the starting utilization for the floorplan check and
+judges it on its own with the other own scripts after sign-off. It fails on the floorplan of
+release 1.0.1, which starts at 58.0%.
 
 History
 ~~~~~~~

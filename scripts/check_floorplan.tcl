@@ -28,37 +28,31 @@ proc overlaps {a b} {
 }
 
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
 
-# OUTLINE AND UTILIZATION
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-}
-set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  set free_area [expr {$free_area - [um [$box getDX]] * [um [$box getDY]]}]
-}
-set utilization [expr {100 * ($cell_area + $macro_area) / $free_area}]
+# OUTLINE
 verdict outline [expr {abs($width / $height - 1.3) < 0.01}] [format "%.3f x %.3f um, aspect %.3f" $width $height [expr {$width / $height}]]
-verdict utilization [expr {$utilization >= 50.0 && $utilization <= 68.0}] [format "%.1f%% of the core less the keep-out (50 to 68 allowed)" $utilization]
+
+# STARTING UTILIZATION
+# Judged on the floorplan database, before placement adds any buffer, with the measurement of
+# the utilization script.
+set ::utilization_measure_only 1
+source scripts/utilization.tcl
+if {![info exists ::env(CHECK_START_DB)] || ![file exists $::env(CHECK_START_DB)]} {
+  verdict utilization 0 "no floorplan database in CHECK_START_DB"
+} else {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(CHECK_START_DB)
+  set figures [starting_utilization [[$start_db getChip] getBlock]]
+  if {[llength [dict get $figures problems]]} {
+    verdict utilization 0 "cannot be computed on [file tail $::env(CHECK_START_DB)], [join [dict get $figures problems] {, }]"
+  } else {
+    set utilization [dict get $figures utilization]
+    verdict utilization [expr {$utilization <= $utilization_target}] \
+      [format "%.1f%% of the core less the keep-out in %s (%g%% allowed)" $utilization [file tail $::env(CHECK_START_DB)] $utilization_target]
+  }
+}
 
 # KEEP-OUT
 set keepout {}
@@ -173,6 +167,16 @@ foreach net [$block getNets] {
 verdict routing_layers [expr {[llength $high] == 0}] "[llength $high] shapes above M7 [lrange $high 0 2]"
 
 # THRESHOLD FLAVOURS
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
 set share [expr {100.0 * $slvt / max($cells, 1)}]
 verdict slvt_share [expr {$share <= 32.0}] [format "%d of %d cells SLVT, %.1f%% (32%% allowed)" $slvt $cells $share]
 

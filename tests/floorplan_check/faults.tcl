@@ -20,12 +20,26 @@ switch $fault {
     $block setDieArea [odb::Rect square 0 0 $side $side]
   }
   utilization {
-    set count 0
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock] && [incr count] % 2} {
-        odb::dbInst_destroy $inst
-      }
+    # A copy of the floorplan, with unplaced scan flops added until it stands at 55%.
+    set ::utilization_measure_only 1
+    source scripts/utilization.tcl
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $::env(CHECK_START_DB)
+    set start_block [[$start_db getChip] getBlock]
+    set figures [starting_utilization $start_block]
+    set flop [$start_db findMaster SDFHx1_ASAP7_75t_R]
+    set start_dbu [$start_block getDbUnitsPerMicron]
+    set flop_area [expr {double([$flop getWidth]) * [$flop getHeight] / ($start_dbu * $start_dbu)}]
+    set free_area [expr {[dict get $figures core_area] - [dict get $figures keepout_area]}]
+    set extra [expr {int(ceil((55.0 - [dict get $figures utilization]) / 100 * $free_area / $flop_area))}]
+    for {set count 0} {$count < $extra} {incr count} {
+      odb::dbInst_create $start_block $flop extra_flop_$count
     }
+    set damaged [file tempfile damaged_path /tmp/floorplan_fault.odb]
+    close $damaged
+    odb::write_db $start_db $damaged_path
+    set ::env(CHECK_START_DB) $damaged_path
+    puts [format "DAMAGED utilization: %d scan flops added, %.1f%%" $extra [dict get [starting_utilization $start_block] utilization]]
   }
   keepout_place {
     odb::dbBlockage_destroy [lindex [$block getBlockages] 0]
@@ -65,9 +79,11 @@ switch $fault {
     odb::dbBox_create $pin [$tech findLayer M8] 0 0 800 800
   }
   slvt_share {
+    # Spare cells are dont_touch, and ODB refuses to swap them.
     set count 0
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch]} continue
       if {[regexp {^(.*)_ASAP7_75t_R$} $name -> stem] && ![string match SDF* $name] && [incr count] % 3} {
         set faster [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
         if {$faster ne "NULL"} {
@@ -85,6 +101,9 @@ switch $fault {
 # CHECK
 set ::check_keep_running 1
 source scripts/check_floorplan.tcl
+if {[info exists damaged_path]} {
+  file delete $damaged_path
+}
 if {$fault ni $failures} {
   puts "MISSED $fault"
   exit 1
