@@ -21,7 +21,9 @@ if {![info exists ::timing_model_view] || !$::timing_model_view} {
 set_load 15 [get_ports {llr_valid llr_data[*]}]
 set_load 10 [get_ports {ring_sdo scan_out[*]}]
 
-source constraints/lichen_eq_common.sdc
+# The common part is found beside this file, not in the working directory, so that the
+# constraints load from the views folder or any other.
+source [file join [file dirname [info script]] lichen_eq_common.sdc]
 
 # SCAN PORTS
 # In functional operation scan_in reaches only deselected scan inputs, and each scan_out follows

@@ -11,7 +11,9 @@ if {![info exists ::timing_model_view] || !$::timing_model_view} {
 }
 set_load 10 [all_outputs]
 
-source constraints/lichen_eq_common.sdc
+# The common part is found beside this file, not in the working directory, so that the
+# constraints load from the views folder or any other.
+source [file join [file dirname [info script]] lichen_eq_common.sdc]
 
 # FUNCTIONAL STREAMS
 # Capture at 100 MHz takes the sample pins and drives the LLR pins too, so they keep a bound

@@ -49,6 +49,10 @@ and mode for its setup (max) analysis and the early one for its hold (min) analy
 OpenSTA with ``read_liberty -max`` and ``read_liberty -min``. Neither model of a pair may be
 used for the other check.
 
+A mode's constraints are read with ``read_sdc lichen_eq_func.sdc`` or ``read_sdc
+lichen_eq_shift.sdc`` in OpenSTA or OpenROAD, from any working directory. Each mode's file
+sources ``lichen_eq_common.sdc`` from its own folder, so the three files must stay together.
+
 Both models of a pair come from the same analysis of the block. Their input setup and hold
 arcs are the block's own margins at each input. OpenROAD's model writer gives each
 clock-to-output arc the latest arrival at the port, which would be optimistic for hold, so
@@ -321,6 +325,9 @@ view               check
 =================  ==============================================================================
 GDS, netlist,      byte for byte equal to the files that sign-off and the flow read
 SPEF, SDC
+SDC                each mode read by OpenSTA on the netlist view with a scratch working
+                   directory, which must give exactly the constraints that the flow's copy gives
+                   when read at the top of the repository
 LEF                outline, every pin's direction, use, layer and shapes, supply pins on M7 only,
                    signal pins on an edge, obstructions on M1 to M7 covering exactly the block
                    less the database's routing obstructions, and the keep-out present on M1 to

@@ -75,5 +75,14 @@ for sdc in constraints/*.sdc; do
   run_check "sdc_$(basename "$sdc" .sdc)" same_file "$views/$(basename "$sdc")" "$sdc"
 done
 
+# Each mode is read by OpenSTA on the netlist view with a scratch working directory, and must give
+# the constraints that the flow reads at the top of the repository.
+for mode in func shift; do
+  mkdir -p "$work/sdc_load_$mode"
+  run_check "sdc_load_$mode" env CHECK_SDC="$views/lichen_eq_$mode.sdc" CHECK_REFERENCE="constraints/lichen_eq_$mode.sdc" \
+    CHECK_NETLIST="$views/lichen_eq.v" CHECK_AWAY="$work/sdc_load_$mode" \
+    timeout 900 sta -no_init -no_splash -exit scripts/views/check_sdc.tcl
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -74,6 +74,12 @@ def main():
     elif fault == "liberty_pin_missing":
         start, end = pin_block(text, "ring_sdi")
         text = text[:start] + text[end:]
+
+    # CONSTRAINTS
+    elif fault == "sdc_common_from_cwd":
+        text, count = re.subn(r"^source .*lichen_eq_common\.sdc.*$", "source lichen_eq_common.sdc", text, flags=re.M)
+        if count != 1:
+            sys.exit("no source of the common part")
     else:
         sys.exit(f"unknown fault {fault}")
 

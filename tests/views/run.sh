@@ -134,6 +134,20 @@ expect_failure liberty_unfitted '^llr_\S+ hold: .* optimistic by' \
 expect_failure liberty_corner 'out of bounds, lichen_eq_fast_func' \
   liberty_check "$views/lichen_eq_fast_func_late.lib" "$views/lichen_eq_fast_func_early.lib" slow_func corner
 
+# CONSTRAINTS
+# The damaged view stands beside a copy of the common part, so only the folder that it is read
+# from can fail it.
+mkdir -p "$work/sdc_common_from_cwd" "$work/sdc_common_from_cwd_away"
+cp "$views/lichen_eq_common.sdc" "$work/sdc_common_from_cwd/"
+if damage sdc_common_from_cwd "$views/lichen_eq_func.sdc" "$work/sdc_common_from_cwd/lichen_eq_func.sdc"; then
+  expect_failure sdc_common_from_cwd '^SDC LOAD FAIL: lichen_eq_func.sdc stops when read in' \
+    env CHECK_SDC="$work/sdc_common_from_cwd/lichen_eq_func.sdc" CHECK_REFERENCE=constraints/lichen_eq_func.sdc \
+    CHECK_NETLIST="$views/lichen_eq.v" CHECK_AWAY="$work/sdc_common_from_cwd_away" \
+    timeout 900 sta -no_init -no_splash -exit scripts/views/check_sdc.tcl
+else
+  not_prepared sdc_common_from_cwd
+fi
+
 # COPIES AND DRIVER
 mkdir -p "$work/copies" "$work/no_views"
 for file in "$views"/*; do
@@ -142,7 +156,7 @@ done
 rm -f "$work/copies/lichen_eq_slow.spef"
 head -c 1000000 "$views/lichen_eq_slow.spef" > "$work/copies/lichen_eq_slow.spef"
 expect_failure spef_truncated '^  COPY FAIL: .*lichen_eq_slow.spef' env CHECK_VIEWS="$work/copies" CHECK_WORK="$work/copies_check" scripts/views/check.sh "$build"
-expect_failure views_missing '^0 passed, 14 failed' env CHECK_VIEWS="$work/no_views" CHECK_WORK="$work/no_views_check" scripts/views/check.sh "$build"
+expect_failure views_missing '^0 passed, 16 failed' env CHECK_VIEWS="$work/no_views" CHECK_WORK="$work/no_views_check" scripts/views/check.sh "$build"
 
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ]
