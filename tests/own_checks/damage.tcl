@@ -80,6 +80,10 @@ switch $fault {
     set count 0
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
+      # spare cells are dont_touch and keep their master
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
       if {[regexp {^(.*)_ASAP7_75t_R$} $name -> stem] && ![regexp {^(SDF|ICG|TAP|FILLER|DECAP)} $name] && [incr count] % 5 < 3} {
         set faster [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
         if {$faster ne "NULL"} {

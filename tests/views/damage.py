@@ -46,7 +46,9 @@ def main():
         # The scan input of the last cell of chain 5 is tied low, so the chain ends one cell early.
         with open(sys.argv[4]) as handle:
             last = [line.split()[6] for line in handle if line.split()[0] == "5"][0]
-        start = text.index("\\" + last + " ")
+        # an instance name is escaped in the netlist only when it holds special characters
+        name = "\\" + last + " " if re.search(r"[^A-Za-z0-9_]", last) else " " + last + " ("
+        start = text.index(name)
         end = text.index(";", start)
         statement = re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", text[start:end])
         text = text[:start] + statement + text[end:]
