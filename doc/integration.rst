@@ -7,9 +7,10 @@ chip needs to place, connect, time and power the block. Ports and registers are 
 *Lichen-EQ interface*, and the floorplan is derived in *Lichen-EQ specification*, section
 Floorplan and physical design.
 
-Every figure below comes from the database of run r22 (commit 2377117, release 1.2, signed
-off) and from the views that ``make views`` wrote from it, unless a row
-names another source. Figures that rest on the register files' and SRAMs' typical-only
+Every figure below comes from the database of run r24 (commit 3612a52, release 1.3, signed
+off) and from the views that ``make views`` wrote from it, unless a row or paragraph names
+another source. Figures named as run r22's come from release 1.2, whose outline, pins,
+power grid and port budgets release 1.3 keeps; release 1.3 changes the engine's logic. Figures that rest on the register files' and SRAMs' typical-only
 timing views or on their stated power are estimates, and are marked so.
 
 Views
@@ -141,7 +142,7 @@ from the landing points down to the cell pins. The drop in the chip grid above t
 points is not included and must be budgeted at the chip.
 
 =====  ========================  ==============================================================
-rail   static drop (r22)         worst point
+rail   static drop (r24)         worst point
 =====  ========================  ==============================================================
 VDD    2.35% (16.5 mV)           output RAM, ``u_fft.u_output_ram``, at (192.5, 76.6) um
 VSS    2.39% (16.7 mV)           first-stage delay RAM, ``u_fft.u_delay1.u_delay_ram``, at
@@ -179,15 +180,15 @@ Clocks
 to 1.8 ns, and the chip needs no constraint between the two clocks. The insertion delay is the
 mean clock arrival at the registers, and the skew is the spread of the arrivals, from the clk
 pin (or the ring_clk pin) to each register's clock pin. The figures come from
-``scripts/clock_report.tcl`` on the r22 database with its SPEF.
+``scripts/clock_report.tcl`` on the r24 database with its SPEF.
 
 =========  ======  ========  ==========  ==============  ==============  =========
 clock      corner  sinks     period      insertion (ps)  range (ps)      skew (ps)
 =========  ======  ========  ==========  ==============  ==============  =========
-clk        SS      8,595     909 ps      458.4           438.2 to 491.8  53.5
-clk        FF      8,595     909 ps      257.2           239.5 to 282.4  42.9
-ring_clk   SS      206       10 ns       115.3           112.4 to 119.9  7.5
-ring_clk   FF      206       10 ns       62.8            60.1 to 65.8    5.8
+clk        SS      8,597     909 ps      477.1           458.1 to 504.4  46.3
+clk        FF      8,597     909 ps      266.3           251.0 to 280.9  29.9
+ring_clk   SS      206       10 ns       121.4           116.4 to 124.1  7.8
+ring_clk   FF      206       10 ns       65.5            62.3 to 67.4    5.1
 =========  ======  ========  ==========  ==============  ==============  =========
 
 The skew of ``clk`` is within the project's 60 ps aim. The chip should balance its own tree
@@ -220,8 +221,8 @@ with BUFx2_ASAP7_75t_R and every other input with BUFx4_ASAP7_75t_R. The timing 
 the drivers out, and the chip times its own. The clock uncertainty is 27 ps for setup on
 ``clk`` in func, 300 ps on both clocks at 100 MHz, and 8 ps for hold everywhere.
 
-In the r22 sign-off run setup is met at SS with 6.9 ps to spare, and hold is met in both
-modes at every corner (2.8 ps at FF, 18.8 ps in shift at SS).
+In the r24 sign-off run setup is met at SS with 7.2 ps to spare, and hold is met in both
+modes at every corner (4.0 ps at FF, 14.4 ps at SS).
 
 Resets
 ------

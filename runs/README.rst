@@ -33,6 +33,7 @@ r20  928b9db   sign-off, slew miss +5.2      0.0       1.9    0        0     10,
 r21  523128b   metal-only trial    -1.2      -0.0      2.0    n/a      0     10,010    83,556   `r21_spare_trial.rst`
 r22  2377117   clean sign-off run  +6.9      0.0       2.8    0        0     10,011    83,562   `r22_release.rst`
 r23  7a41ff8   metal-only trial    +6.8      0.0       2.7    n/a      0     10,011    83,562   `r23_spare_trial.rst`
+r24  3612a52   clean sign-off run  +7.2      0.0       4.0    0        0     10,042    83,883   `r24_release.rst`
 ==== ========= =================== ========= ========= ====== ======== ===== ========= ======== =============================
 
 The area of r01 is the scan netlist's standard-cell area at the floorplan, before repair.
@@ -44,9 +45,9 @@ is release 1.0.1, built from an empty folder in one go, and its layout equals r1
 the spare-cell trial on run r20's database (script of commit 523128b); its area and cells are
 r20's, since the trial adds no cell. Run r23 is the same trial on run r22's database (script
 of commit 7a41ff8).
-``signoff.csv`` holds the main figures of run r22, written by ``signoff run --record`` in
-that run, and sign-off's record check compares each later run with it; until run r22 it
-held those of run r18, and before that those of runs r13 and r14, which are equal. ``r12_detail_route.rst``
+``signoff.csv`` holds the main figures of run r24, written by ``signoff run --record`` in
+that run, and sign-off's record check compares each later run with it; until run r24 it
+held those of run r22, before that those of run r18, and before that those of runs r13 and r14, which are equal. ``r12_detail_route.rst``
 studies the detailed routing of run r12, which r13 reused.
 
 Run r15 placed the xp variant of the lever study (RTL of 072cfdc, DONT_USE of r16, 5
@@ -56,14 +57,16 @@ slew at one flop and the own skew limit, so it is not a release. Its layout pict
 r17 is the flow's own at global route, at FF.
 
 Run r18 is release 1.1, built from an empty folder in one go at commit 16a8d84. Run r22 is
-release 1.2, built the same way at commit 2377117. The layout
-picture ``layout.png`` and the drop map ``ir_drop.png`` are from run r22, made by
+release 1.2, built the same way at commit 2377117, and run r24 release 1.3, at commit
+3612a52. The layout picture ``layout.png`` and the drop map ``ir_drop.png`` are from run
+r24, made by
 ``scripts/placement_picture.py`` from its final DEF and by ``scripts/ir_map.py`` from
 sign-off's voltage files.
 
 Releases are named by commit. Release 1.0 is commit d523624, which records run r13 of commit
 8d36302. Release 1.0.1 is commit 330bd49, run r14. Release 1.1 is the commit that records run r18
-of commit 16a8d84, and release 1.2 the commit that records run r22 of commit 2377117.
+of commit 16a8d84, release 1.2 the commit that records run r22 of commit 2377117, and
+release 1.3 the commit that records run r24 of commit 3612a52.
 
 RTL freeze
 ----------
