@@ -331,8 +331,8 @@ then carry the carrier phase gamma + 168 f, with f the true frequency. The engin
 gamma, alpha and a valid flag to the demap, and the demap restarts both loops from them at
 the switch (see *Phase and demap*). Before any alpha is measured, the first bank after a
 reset restarts the loops at phase and frequency zero, and a bank after a missed pair, or
-after a pair that started a new frame, restarts them from gamma and their own frequency
-term.
+after a pair that failed the check after one that passed, restarts them from gamma and
+their own frequency term, unless its own pair failed the check after a failed one.
 
 Control provides the two flags that this needs. It keeps one bit, cleared by ``core_rst``,
 that records at every window a whether the pair was accepted, and ``eng_chain`` is that
@@ -564,9 +564,10 @@ eng_cycles        eng, ctl     13      length of the last completed update
 loop_reference    eng, dmp     16      gamma of the last update (0 if its reference failed the check),
                                        2^-16 turn, held until the next one
 loop_frequency    eng, dmp     16      alpha of the last update, signed, 2^-8 of 2^-16 turn per symbol
-loop_freq_valid   eng, dmp     1       loop_frequency holds a measured value, or zero after two failed
-                                       reference checks in a row (the first update among them);
-                                       0 after a missed pair or a single failed check
+loop_freq_valid   eng, dmp     1       1: loop_frequency holds a measured value, or zero at a failed
+                                       check after a failed one or a reset (missed pairs between
+                                       them do not count); 0 after a missed pair or a single
+                                       failed check
 dmp_start         ctl, dmp     1       frame-time pulse at frame_cycle 80: the demap starts window
                                        dmp_window (two windows behind the frame's)
 dmp_window        ctl, dmp     4       window index mod 16 of the window the demap starts

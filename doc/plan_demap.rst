@@ -276,7 +276,8 @@ dmp_switch       in    1      with dmp_start: a new bank is active from this win
 loop_reference   in    16     engine's gamma, 2^-16 turn
 loop_frequency   in    16     engine's alpha, signed, 2^-8 of 2^-16 turn per symbol
 loop_freq_valid  in    1      use loop_frequency at the restart, otherwise the loop's own f
-                               (0 after a missed pair or a failed reference check)
+                               (0 after a missed pair or a single failed reference
+                               check, unless the check failed after a failed one)
 ===============  ====  =====  =============================================================
 
 Size and timing

@@ -137,7 +137,8 @@ loop_freq_valid    1     1 if this update loaded alpha, or failed the check afte
 ================== ===== ======================================================================
 
 All three are cleared by ``core_rst``. An update after a missed pair hands over gamma with
-an invalid frequency, and the loops keep their own frequency term. An update whose
+an invalid frequency, and the loops keep their own frequency term, unless it fails the
+check after a failed one (missed pairs between them do not count). An update whose
 reference fails the check hands over gamma = 0. Its estimate starts a frame at this pair.
 
 Whether the loops keep their own frequency term at a failed check depends on the update
