@@ -165,7 +165,7 @@ Normalizing exponent
 A bin's Gram matrix must fit 18-bit words whatever the channel gain, so each bin carries
 an exponent e from -2 to 8, set when pass 1 writes the bin:
 
-* OR together, over the eight parts v of the smoothed H, |v| for v >= 0 and -v - 1
+* OR together, over the eight parts v of the smoothed H, ``|v|`` for v >= 0 and -v - 1
   otherwise (the part's magnitude m), and let L be the bit length of the result (0 to 17);
 * B is the bit length of noise_load, and e_max = min(8, (25 - B) >> 1);
 * e0 = min(16 - L, e_max);
@@ -269,17 +269,42 @@ carrier bins alone.
 Precision
 ~~~~~~~~~
 
-Against a floating-point inverse of the same quantized h, the coefficients differ by at
-most 20 LSB (mean 0.7) for a Gram condition number below 10, and by up to about 70 LSB
-for condition numbers up to 100. The difference grows with the condition number and with
-the coefficients' size. These figures are measured, not derived. ``model/exponent_sweep.py``
-draws 400,000 random bins (Gaussian, rotation and 45-degree mixed channels, largest part
-2^6 to 2^13, loads 0 to 65,535), of which 334,960 have exact coefficients within Q2.13 and
-a condition below 10: the largest difference among them is 11.6 LSB (mean 0.66), and
-69.3 LSB below condition 100. Its local search with no load then found 19.5 LSB at
-condition 9.5 (h11 = 133-1113j, h12 = 583-224j, h21 = -73-87j, h22 = -435+106j). The
-model test of the exponent repeats a sweep of 20,000 such bins and the worst cases found
-against 20 LSB and a mean of 0.7.
+The coefficients are compared with a floating-point inverse of the same quantized h,
+W = 2^13 (H'^H H' + n 2^-14 I)^-1 H'^H with H' = h / 2048. The figures below are
+measured, not derived, and no bound is claimed: a search may find larger differences.
+
+Over random bins the mean difference below a Gram condition number of 10 is 0.66 LSB.
+``model/exponent_sweep.py`` draws 400,000 random bins (Gaussian, rotation and 45-degree
+mixed channels, largest part 2^6 to 2^13, loads 0 to 65,535), of which 334,960 have exact
+coefficients within Q2.13 and a condition below 10. The largest difference among them is
+11.6 LSB, and 69.3 LSB among the 357,881 below condition 100.
+
+Single coefficients lie further off in bins that a search aims at. The script's local
+search climbs over one bin's pilot words with no load, from random starts, and keeps a step
+that raises the largest difference while the condition stays below its limit. Run with its
+defaults (200 climbs of 2,000 steps in each of 14 jobs for each limit; run record
+*Precision sweep of the engine model*), it found 24.0 LSB below condition 10 and 150.1
+LSB below condition 100 from Gaussian starts, and 28.9 and 169.8 LSB when held to bins that
+take the reduced exponent. Held so, more of its climbs ended above 15 LSB below condition
+10 (11 of 570, against 4 of 1,408). A search of the same kind found the three bins of the
+table (noise load 0, the model's coefficient against the floating-point one):
+
+==== ========================================== ===== == ==== =============== ================== =====
+bin  h11, h12, h21, h22                         cond. e  part model           floating point     LSB
+==== ========================================== ===== == ==== =============== ================== =====
+a    640+524j, -362+166j, 551-541j, -25-157j    9.08  5  W22  -8527+30497j    -8532.5+30528.4j   31.4
+b    409-501j, 21+1059j, -196-206j, -230-404j   9.66  5  W12  -9406+31847j    -9400.5+31821.5j   25.5
+c    -1414-672j, -2186+8j, 802-332j, 632-390j   99.1  4  W22  -10046-29067j   -10113.3-29249.1j  182.1
+==== ========================================== ===== == ==== =============== ================== =====
+
+Bin a takes the reduced exponent: all four parts of its first column have bit 9 set. With
+e = 6 the same arithmetic gives W22 = -8532+30530j (1.6 LSB off), and no Gram word would
+saturate, since the column's power is about 40,000 in Gram units; the coarse column bound
+costs it two bits. Bins b and c take the full exponent. So below condition 10 single
+coefficients have been found up to 31.4 LSB off, and up to 182.1 LSB below condition 100.
+The model test of the exponent checks the mean over a sweep of 20,000 random bins against
+0.7 LSB, that no swept bin below condition 10 lies further off than 31.4 LSB, and the
+difference, condition and exponent of each bin named here.
 Beyond condition 100 the 18-bit Gram words limit the result, which matters only in bins
 that the noise load already dominates.
 

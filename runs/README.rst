@@ -63,6 +63,11 @@ r24, made by
 ``scripts/placement_picture.py`` from its final DEF and by ``scripts/ir_map.py`` from
 sign-off's voltage files.
 
+``precision_sweep.txt`` (run record *Precision sweep of the engine model*) is the output of
+``python3 model/exponent_sweep.py`` with its defaults on release 1.3's engine model. It holds
+the random-bin sweep and the local searches that *Engine arithmetic*, *Precision* quotes;
+the script is deterministic, and a second run gave the same output.
+
 Releases are named by commit. Release 1.0 is commit d523624, which records run r13 of commit
 8d36302. Release 1.0.1 is commit 330bd49, run r14. Release 1.1 is the commit that records run r18
 of commit 16a8d84, release 1.2 the commit that records run r22 of commit 2377117, and

@@ -7,14 +7,21 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from exponent_sweep import float_difference, random_bin  # noqa: E402
+from exponent_sweep import float_difference, random_bin, reduced_exponent  # noqa: E402
 from leq import eng  # noqa: E402
 from leq.fixed import round_shift  # noqa: E402
 
 WORD_HIGH = (1 << 17) - 1
 WORD_LOW = -(1 << 17)
-PRECISION_LSB = 20             # largest difference stated for a Gram condition number below 10
-PRECISION_MEAN = 0.7
+# Engine arithmetic, Precision: measured figures, not bounds
+PRECISION_MEAN = 0.7           # mean difference below Gram condition 10, random bins
+LARGEST_FOUND = 31.4           # largest single difference found below condition 10 (bin a)
+# bins named there: h, condition, exponent, reduced, difference in LSB, each rounded as stated
+NAMED_BINS = (
+    (((640, 524), (-362, 166), (551, -541), (-25, -157)), 9.08, 5, True, 31.4),
+    (((409, -501), (21, 1059), (-196, -206), (-230, -404)), 9.66, 5, False, 25.5),
+    (((-1414, -672), (-2186, 8), (802, -332), (632, -390)), 99.1, 4, False, 182.1),
+)
 SWEEP_BINS = 20000
 
 
@@ -79,17 +86,26 @@ class ExponentTest(unittest.TestCase):
             if condition < 10 and in_range:
                 differences.append(difference)
         self.assertGreater(len(differences), SWEEP_BINS // 2)
-        self.assertLessEqual(max(differences), PRECISION_LSB)
+        self.assertLessEqual(max(differences), LARGEST_FOUND)
         self.assertLessEqual(float(np.mean(differences)), PRECISION_MEAN)
 
-    def test_precision_worst_found(self):
-        # the largest differences that local searches found below condition 10, with no load
-        for h in (((276, -507), (170, 523), (-1159, -111), (-267, -403)),
-                  ((133, -1113), (583, -224), (-73, -87), (-435, 106))):
-            difference, condition, in_range = float_difference(h, 0)
-            self.assertLess(condition, 10)
+    def test_precision_named_bins(self):
+        for h, condition, exponent, reduced, stated in NAMED_BINS:
+            difference, measured, in_range = float_difference(h, 0)
             self.assertTrue(in_range)
-            self.assertLessEqual(difference, PRECISION_LSB)
+            self.assertEqual(round(measured, 2 if condition < 10 else 1), condition, h)
+            self.assertEqual(eng.estimate_exponent(h, 0), exponent, h)
+            self.assertEqual(reduced_exponent(h, 0), reduced, h)
+            self.assertEqual(round(difference, 1), stated, h)
+        self.assertEqual(max(stated for _, condition, _, _, stated in NAMED_BINS if condition < 10), LARGEST_FOUND)
+
+    def test_reduced_bin_at_the_full_exponent(self):
+        # bin a at e = 6: 1.6 LSB off in W22, and no Gram word saturates
+        h = NAMED_BINS[0][0]
+        self.assertEqual(tuple(eng.invert(h, 0, 6, False)[6:8]), (-8532, 30530))
+        self.assertEqual(tuple(eng.invert(h, 0, 5, False)[6:8]), (-8527, 30497))
+        for value in gram_words(h, 0, 6):
+            self.assertTrue(WORD_LOW <= value <= WORD_HIGH, value)
 
 
 if __name__ == "__main__":

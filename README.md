@@ -24,7 +24,9 @@ build at the release commit: `signoff run --release` passed (28 checks, record 1
 the view checks passed 16 of 16 (the two SDC load checks among them), `make
 check-views-faults` caught 21 of 21 damaged views, `make check-own-faults` caught 20 of 20
 damaged inputs, and `signoff lock` passes in the project. The figures below come from run r24 unless a row
-names another source (run record *r24: release 1.3 from an empty build folder*).
+names another source (run record *r24: release 1.3 from an empty build folder*). Commits on
+main after release 1.3 change documents, the model's precision search and the model test of
+the exponent only; RTL, constraints and flow are release 1.3's.
 
 Release 1.3 is a new layout of four mends, each with a test that fails on release 1.2 and
 passes now (run record *r24*):
@@ -33,8 +35,8 @@ passes now (run record *r24*):
   length belong together (control bench scenario `snapshot`).
 * No Gram word can saturate: the normalizing exponent takes one from e when a bound on a
   column's power and the noise load could reach 2^17 (*Engine arithmetic*, *Normalizing
-  exponent*), and *Precision* gives what the arithmetic meets, measured (model test
-  `test_exponent`, engine unit bench, case `mixed_channel`).
+  exponent*), and *Precision* gives the measured differences from a floating-point
+  inverse (model test `test_exponent`, engine unit bench, case `mixed_channel`).
 * A failed reference check after a failed one, as at the first pilot pair after a lost
   input returns, restarts the demap loops from zero frequency as after a reset; a single
   failed check leaves them their own (*Engine arithmetic*, *Loop hand-over*; case
@@ -154,10 +156,14 @@ Open and known weaknesses of release 1.3, none of them a sign-off miss:
   requirement; met, but thin, and a metal-only change has little room.
 * The Gram bound of the exponent uses one bit of each part, because finer bounds cost more
   area than the 54% starting utilization left (54.7% with six bits, 54.2% with three). A
-  column with three or four parts in the upper half of their range then takes the smaller
-  exponent when the load is large, which costs those bins two bits of their Gram words. The
-  precision of *Engine arithmetic* is measured, by random bins and a local search, not
-  derived; the largest difference found below condition 10 is 19.5 LSB.
+  column with all four parts in the upper half of their range then takes the smaller
+  exponent at any load, and one with two or three when the load is large, which costs those
+  bins two bits of their Gram words. The
+  precision of *Engine arithmetic* is measured, not derived, and no bound is claimed: below
+  Gram condition 10 the coefficients differ from a floating-point inverse by 0.66 LSB on
+  average over random bins, and searches have found single coefficients 31.4 LSB off there
+  (a bin with the reduced exponent, 1.6 LSB off at the full one) and 182.1 LSB off below
+  condition 100.
 * signal_loss and mixed_channel run on the RTL only: sign-off's bench takes twelve runs, so
   its gate simulations, coverage and mutants see the twelve default cases, and the new logic
   reaches the netlists through sign-off's equivalence and RTL comparison. The status snapshot
@@ -209,7 +215,7 @@ off.
 | `python3 scripts/ir_map.py --vdd V --vss V out.png` | the static drop map from sign-off's `ir/VDD.voltage.csv` and `ir/VSS.voltage.csv` |
 | `make check-own-faults` | runs the own scripts on damaged inputs and requires each to fail |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
-| `python3 model/exponent_sweep.py` | the engine's coefficient precision against a floating-point inverse, the figures of *Engine arithmetic*, *Precision* |
+| `python3 model/exponent_sweep.py` | the engine's coefficient precision against a floating-point inverse, the figures of *Engine arithmetic*, *Precision* (about 7 minutes with its 14 worker processes) |
 | `signoff run signoff/lichen_eq.toml` | the whole sign-off run |
 | `signoff run signoff/lichen_eq.toml --release` | the release bars, on a finished build |
 
